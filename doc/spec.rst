@@ -1,0 +1,552 @@
+===================================
+Chase re-decoder: design specification
+===================================
+
+The Chase re-decoder (``crd_top``) takes the frames that the main LDPC decoder of
+an 800G coherent DSP gives up on and tries eight variants of each at once. The top
+ranks the bits of a failed frame, picks the three least reliable, and broadcasts
+the frame to eight identical engines (``crd_engine``, instances ``u_engine_0`` to
+``u_engine_7``). Engine *p* forces the three bits to the values of test pattern *p*
+and continues the layered min-sum decode in place for at most four iterations.
+The first engine to reach a zero syndrome wins, the lowest pattern on a tie, and
+its hard decisions go back to the main decoder's frame merger.
+
+The block runs at 1.0625 GHz (``core_clk``, 0.941 ns) in ASAP7. Configuration and
+counters sit behind a 32-bit AHB-Lite slave on the fabric clock (``ahb_hclk``,
+400 MHz), and an IEEE 1149.1 test access port on ``tap_tck`` (50 MHz) starts the
+memory BIST and sets up scan. The ports and registers are listed in the interface
+document; this document gives the behaviour behind them.
+
+Code
+====
+
+The code is quasi-cyclic with 1,280 bits in 20 block columns of 64 bits and 256
+checks in four layers of 64 rows. Every layer meets every block column once
+(column weight 4, row weight 20). Check row *c* of layer *l* meets bit
+``64*j + ((c + s(l,j)) mod 64)`` of block column *j*. Bit *v* = ``64*j + i`` of
+column *j* is called lane *i*.
+
+The shift table s(l, j) is:
+
+======= ==================================================================
+layer   s(l, 0) ... s(l, 19)
+======= ==================================================================
+0       60 18 47 58 7 43 2 11 40 53 24 46 55 49 6 26 14 62 45 28
+1       34 48 61 29 25 51 7 54 20 60 33 49 4 26 58 43 46 45 41 0
+2       44 1 35 0 9 11 28 56 6 61 45 39 3 13 47 36 19 33 10 46
+3       0 for every column
+======= ==================================================================
+
+Layer 3 has every shift at zero, so the layer-3 alignment of a block column is
+its natural order. This saves a rotator in the stopping test of pass 0 and makes
+the layer-3 alignment of stored values readable without a rotation. A 4-cycle
+between layers *a* and *b* needs two columns with equal differences
+``s(a,j) - s(b,j) mod 64``; in every pair of layers the 20 differences are
+distinct, so the code has no 4-cycles. The reference model checks this on every
+run (``model/crd_model.py``, ``check_no_four_cycles``). The table was drawn from a
+seeded random search that kept the candidate with the fewest 6-cycles
+(``model/shift_search.py``); 6-cycles cannot all be removed at this size.
+
+Four rows of checks are linearly dependent (each layer sums to the all-ones
+word), so the rank of the parity-check matrix is at most 253 and the code carries
+at least 1,027 information bits. The model's generator builds codewords from a
+null-space basis of the matrix.
+
+Formats
+=======
+
+Posterior LLRs are 7-bit two's complement. A positive value means bit 0; the hard
+decision of a value *x* is 1 exactly when *x* < 0, so zero decides 0. Values
+saturate at +63 and -63. The code -64 can arrive in a snapshot and is read as -63
+everywhere (ranking, pattern flips and decode).
+
+A compressed check message describes one check row of one layer in 42 bits:
+
+=========== ======= ====================================================
+bits        field   meaning
+=========== ======= ====================================================
+5:0         min1    smallest extrinsic magnitude of the row
+11:6        min2    second smallest magnitude
+16:12       index   block column of min1 (0 to 19; other values never match)
+17          parity  XOR of all 20 edge signs
+37:18       sign    bit 18+j is the sign of the edge in block column j (1 = negative)
+41:38       spare   ignored, written as zero
+=========== ======= ====================================================
+
+The message from the row to its bit in column *j* is
+
+    R(j) = (-1)^(parity XOR sign(j)) * min(j == index ? min2 : min1, 62)
+
+Magnitudes are limited to 62 wherever a record is used, for snapshot records as
+well as the engines' own. The reason is the readout: the value stored between
+passes is ``Q = sat(P' - R)``, and readout recovers the sign of ``P'`` as the sign
+of ``Q + R``. With ``|R| <= 62`` a saturated ``Q`` plus ``R`` always keeps the sign
+of ``P'``: if ``P' - R > 63`` then ``R < 0`` and ``63 + R >= 1``; if ``P' - R < -63``
+then ``R > 0`` and ``-63 + R <= -1``. With ``|R| = 63`` a true ``P' = -63`` and
+``R = +63`` would read back as 0, a flipped decision in a frame flagged as
+converged.
+
+Snapshot
+--------
+
+A snapshot is 45 beats of 448 bits:
+
+========== ============================================================
+beat       contents
+========== ============================================================
+0          syndrome: bit ``64*l + c`` is 1 when check row *c* of layer *l* is unsatisfied; bits 447:256 are ignored
+1 to 20    LLRs of block column ``beat - 1``: lane *i* in bits ``7*i+6 : 7*i``
+21 to 44   check beat ``k = beat - 21`` of layer ``k / 6``, part ``b = k mod 6``: row *c* in bits ``7*c+6 : 7*c`` carries record bits ``7*b+6 : 7*b``
+========== ============================================================
+
+``snap_last`` marks beat 44. A frame whose ``snap_last`` is not on beat 44 is
+malformed (see Malformed frames).
+
+Result
+------
+
+A result is 11 beats of 128 bits with ``res_last`` on the eleventh. Beat 0 is the
+status beat; beat *k* (1 to 10) carries hard decisions ``128*(k-1)`` to
+``128*k - 1`` with bit *t* of ``res_data`` holding bit ``128*(k-1) + t``.
+
+=========== =========================================================
+status bits meaning
+=========== =========================================================
+0           converged: the winner's syndrome was zero
+3:1         winning pattern (0 when no engine converged)
+8:4         pass in which the winner converged, or the last pass run
+11:9        iteration cap used for the frame (1 to 4)
+15:12       zero
+31:16       frame number: results sent since the core reset, modulo 65,536
+42:32       first (least reliable) ranked bit
+47:43       zero
+58:48       second ranked bit
+63:59       zero
+74:64       third ranked bit
+79:75       zero
+87:80       engines that converged in the deciding pass (bit *p* for pattern *p*)
+127:88      zero
+=========== =========================================================
+
+Ranking and test patterns
+=========================
+
+For each bit *v* = ``64*j + i`` the top counts the unsatisfied checks *u(v)* among
+its four rows, ``(i - s(l,j)) mod 64`` of each layer *l*, from the snapshot's
+syndrome beat. Its key is ``(4 - u(v)) * 64 + |P(v)|``, where ``|P(v)|`` is the
+magnitude of its snapshot LLR (at most 63). Smaller keys are less reliable, and a
+tie goes to the lower bit number. The three bits with the smallest keys are
+r0, r1 and r2, in that order.
+
+Engine *p* applies test pattern *p* to them in pass 0. For pattern bit *b* (bit
+*b* of *p*, for rb), let *h* be the hard decision of the snapshot LLR of rb. The
+LLR of rb is replaced by 63 with sign opposite to *h* when the pattern bit is 1,
+and by 63 with the sign of *h* when it is 0 (``h = 1`` means -63 and ``h = 0``
+means +63 for a 0 pattern bit). Pattern 0 therefore only makes the three bits
+certain in their snapshot decisions.
+
+Decode
+======
+
+Algorithm
+---------
+
+Each engine runs a layered min-sum decode in place. One update of layer *l* takes
+the posterior P' of every bit, removes the layer's old message, forms the new
+message of every row from the extrinsic values, and adds it back. The engines run
+these updates in a one-pass schedule that reads every block column exactly once a
+pass.
+
+Between passes the LLR memory holds the extrinsic value of the layer last
+started, ``Q(n, v) = sat(P'(v) - R_old(n, v))``. Pass *n* (0 to N-1, where
+``N = 4 * cap + 1``) does, for each block column *j* in turn:
+
+1. reads Q of the column (in pass 0, the snapshot LLRs with the pattern flips);
+2. finishes layer ``n - 1``: ``P' = sat(Q + R_new(n-1))``, where the magnitude comes
+   from the new record of layer ``n - 1`` and the sign of ``R_new`` is
+   ``parity XOR sign(Q)``, because the edge sign of that record is exactly the
+   sign of the Q just read (pass 0 skips this step);
+3. rotates P' from the alignment of layer ``n - 1`` to that of layer ``n`` (pass 0:
+   from natural order, which is the layer-3 alignment);
+4. starts layer ``n mod 4``: ``Q = sat(P' - R_old(n))`` with the old record of that
+   layer, updates the row's running min1, min2, index and parity with ``|Q|`` and
+   ``sign(Q)``, and records ``sign(Q)`` as the new edge sign;
+5. writes Q back to the same address.
+
+The running minimum starts at min1 = min2 = 63 and index 0. A magnitude replaces
+min1 only when strictly smaller (min1 moves to min2), otherwise it replaces min2
+when strictly smaller. The record formed in pass *n* is the new record of layer
+``n mod 4`` and becomes the old record of the same layer in pass ``n + 4``. The
+snapshot's records are the old records of passes 0 to 3.
+
+Stopping test
+-------------
+
+The hard decisions of the P' values of pass *n* form one vector of 1,280 bits
+(for pass 0, the flipped snapshot). The engine computes all 256 checks of that
+vector during the pass and tests for a zero syndrome after the last column. If
+the syndrome is zero, the engine has converged in pass *n*: it stops, keeps the Q
+values and the old record of pass *n*, and reports. Otherwise it goes on, and
+after pass N - 1 it stops and reports without convergence.
+
+The signs of P' are seen in two alignments in the engine (before and after the
+rotator), so two more 64-bit sign rotators give the other two layers' checks.
+
+Readout
+-------
+
+The result of an engine that stopped in pass *n* is the hard-decision vector of
+P' of pass *n*. The engine reads Q(n, j) once more for each column, adds
+``R_old(n, j)`` of the kept old record, and sends the 20 sign words, one per
+column, in the alignment of layer ``n mod 4``. The top rotates each word back to
+natural order. The limit of 62 on message magnitudes makes the sign of
+``Q + R_old`` equal to the sign of P' (see Formats).
+
+Arbitration
+-----------
+
+The arbiter compares engines by pass. The winner is the engine that converged in
+the lowest pass, the lowest pattern among those that converged in that pass. If no
+engine converges, the result is pattern 0's at its last pass, with the converged
+flag clear. Because the engines start together, the arbiter decides as soon as all
+eight have reported the pass in which the first convergence happened (or the last
+pass), grants the winner's readout and aborts the others.
+
+Engine architecture
+===================
+
+Lanes and memories
+------------------
+
+An engine has 64 lanes, one per check row of the layer being started. Lane *c*
+holds the running minimum of its row and four 18-bit sets of min1, min2, index and
+parity: the new record of the layer being finished, the old record of the layer
+being started, the new record being formed, and the prefetched old record of the
+next layer. The sign bits of the records live only in memory.
+
+=============== =========================== ====== ==============================
+use             macro                       count  contents
+=============== =========================== ====== ==============================
+LLRs and Q      fakeregfile_64x64 (1R1W)    7      macro *b* holds bit *b* of all 64 lanes; 20 words per frame, two frames
+check records   fakeregfile_128x64 (1R1W)   3      42-word records, nine slots
+=============== =========================== ====== ==============================
+
+Each macro stands behind a wrapper (``crd_sram_64x64``, ``crd_sram_128x64``) that
+holds its BIST collar. Word *w* of a 42-word record is record bit *w* of all 64
+rows (a bit plane, or the sign word of column ``w - 18``). Record slot *s* (0 to 8)
+keeps word *w* in macro ``w mod 3`` at row ``14*s + w/3``, so consecutive words go to
+different macros and nine slots fill 126 of the 128 rows.
+
+The decoding frame uses five slots (the old records of the four layers and the
+new record being written); the loading frame uses four. The slot of an old record
+is freed once the stopping test of its pass has resolved without convergence; it
+then takes the next new record. In pass *n* the engine reads one sign word of the
+old record per column, prefetches the 18 planes of the next layer's old record
+over the pass on the free read ports, writes one new sign word per column, and
+writes the new record's 18 planes after the pass.
+
+Pipeline and pass length
+------------------------
+
+The lane pipeline is macro read, phase-2 add, rotation, phase-1 subtract, and the
+running-minimum update, which finishes in one cycle because it feeds itself from
+column to column. A pass takes ``20 + d`` cycles, where *d* covers the turnaround
+from the last column's minimum update to the first use of the new record in the
+next pass. The engine is built with d = 3, so a pass is 23 cycles (the constant
+``PASS_CYCLES``).
+
+Schedule seen at the engine's pins
+----------------------------------
+
+All engine inputs and outputs are registered next to their pins. Let cycle 0 be
+the cycle in which ``cmd_start`` is in the engine's input register. The top paces
+the link from these figures, all exact:
+
+======================================================= ==========================
+event                                                   engine cycle
+======================================================= ==========================
+read of column *j* in pass *n*                          ``1 + 23*n + j``
+LLR-macro write-back of column *j* in pass *n*          ``6 + 23*n + j``
+``st_valid`` for pass *n* in the output register        ``28 + 23*n``
+LLR load beat in the input register at cycle *a*        written at ``a + 1``
+check load beat in the input register at cycle *a*      all 7 words written by ``a + 5``
+``cmd_grant`` in the input register at cycle *g*        word *j* in the output register at ``g + 4 + j``
+engine idle after a grant at *g*                        from ``g + 21``
+``cmd_abort`` in the input register at cycle *b*        no decode write from ``b + 1``
+======================================================= ==========================
+
+So an LLR beat may arrive at cycle *a* only if ``a + 1`` is not a write-back
+cycle, and no load beat of either kind may follow a check beat by fewer than
+``CHECK_SPACING`` (6) cycles. Check words have priority over the engine's own
+plane writes, and the sign-word write-backs use one check macro per cycle, so the
+seven words of a beat always find ports within five cycles.
+
+An engine that has stopped (converged or at its last pass) makes no further
+write-back and waits for ``cmd_grant`` or ``cmd_abort``. Halting happens before
+the next pass writes, because the stopping test resolves before the first
+write-back of the next pass (cycle ``6 + 23*(n+1)`` against ``28 + 23*n`` minus the
+output register).
+
+Top architecture
+================
+
+The top holds the west hub (link registers, ranking, arbiter, result buffer, AHB
+slave, TAP, BIST controller and reset logic) and the spine that feeds the two
+rows of engines.
+
+Link input
+----------
+
+``snap_valid``, ``snap_last`` and ``snap_data`` are captured in flops at the west
+edge; ``snap_ready`` leaves from a flop there. A beat is transferred at a rising
+edge of ``core_clk`` where ``snap_valid`` and ``snap_ready`` are both high. The top
+counts beats from the start of each frame and forwards LLR and check beats to
+every engine, tagged with the loading buffer and the beat index. The syndrome beat
+is kept in the hub for ranking.
+
+Spine
+-----
+
+The broadcast to the engines has one register stage per engine column; each stage
+feeds the two engines beside it and the next stage. Every command and load beat
+takes the same path, so each engine sees them with the same relative timing, one
+cycle later per column to the east. The hard-decision return is an OR bus with a
+register stage per column; only the granted engine drives it. Engine status comes
+back through registers of the same depth.
+
+Pacing
+------
+
+The engines' load registers cannot be stalled, so the top accepts a beat only
+when the beat will find its write ports free when it reaches the engines. It keeps
+its own copy of the engines' schedule, counted from the cycle it sent
+``cmd_start``, and raises ``snap_ready`` in a cycle only if the next beat of the
+frame is allowed:
+
+* beat 0 (syndrome): a buffer is free for loading and the ranking unit is free;
+* an LLR beat: its LLR write cycle at the engines is not a write-back cycle of the
+  decode in progress;
+* any beat after a check beat: at least six cycles after that beat;
+* beat 44: only once the engines are idle, or the frame being decoded has been
+  granted its readout, so that the frame starts soon after its last beat;
+* never while the core is in reset or BIST owns the memories.
+
+A buffer is free for loading once the frame last decoded in it has finished its
+readout or been aborted. Beats after beat 44 of a malformed frame are accepted at
+one a cycle and dropped.
+
+With idle engines the syndrome and LLR beats are taken at one a cycle and the
+check beats at one every six cycles. During a decode the LLR write port is free
+three cycles in every 23, and each free cycle takes one beat. The cycle figures
+that follow from this (idle load time, load time during a decode, frame interval
+and result latency) are derived in the section Cycle budget.
+
+Ranking
+-------
+
+The ranking unit computes the 64 keys of each LLR beat as it passes, finds the
+three smallest in the beat with a pipelined tree, and merges them with the three
+kept so far. It finishes a few cycles after beat 20, long before the check beats
+end, and the three positions go to the engines with ``cmd_start``.
+
+Dispatch and arbitration
+------------------------
+
+When a frame is loaded and ranked and the engines are idle, the top sends
+``cmd_start`` with the buffer, the number of passes, the three positions and the
+iteration cap. It then collects the engines' pass reports, decides as described in
+Arbitration, sends ``cmd_grant`` to the winner and ``cmd_abort`` to the rest. The
+grant waits while the result buffer still holds an earlier result; this is the
+only way a stalled output slows the input.
+
+Result buffer
+-------------
+
+The winner's 20 sign words are rotated back to natural order and written into a
+result buffer of 1,280 bits plus status, which drains to ``res_data`` at the rate
+``res_ready`` allows. ``res_valid`` stays high from the first beat to the
+transfer of ``res_last`` except while ``res_ready`` holds a beat, and the data of
+an offered beat does not change until it is taken. Once the first beat of a
+result has been offered, the result always completes through ``res_last``, BIST
+and core reset aside.
+
+Malformed frames
+----------------
+
+A frame whose ``snap_last`` comes before beat 44, or is missing on beat 44, is
+malformed. Beats are counted until ``snap_last``; the whole frame is dropped, its
+buffer is marked empty, the malformed counter is incremented and the sticky
+``MALFORMED`` status bit is set. The next beat starts a new frame.
+
+Cycle budget
+============
+
+The figures below follow from the schedule; the testbench measures the frame
+interval and result latency and prints them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cycles
+   * - decode at the cap, 17 passes of 23
+     - 391
+   * - last report after pass 16 (report at 28 + 23*16 = 396 less the first read at 1)
+     - 5
+   * - report through the return spine, arbiter, grant through the spine (up to column 3)
+     - at most 16
+   * - readout reads, until the engine is idle
+     - 21
+   * - engine occupancy per frame at the cap, about
+     - 433 (limit 448)
+
+The result latency from the last snapshot beat is bounded by the hold-back of
+beat 44: it is accepted only once the frame before it has been granted, so its
+frame starts within about 30 cycles. Adding 433 cycles of decode and readout, the
+return of the last word and the 11 result beats gives a latency of about 490
+cycles against the limit of 512.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+============ =========== =================== ==========
+clock        port        func and bist       shift
+============ =========== =================== ==========
+core_clk     core_clk    0.941 ns            10 ns
+ahb_hclk     ahb_hclk    2.5 ns              10 ns
+tap_tck      tap_tck     20 ns               20 ns
+============ =========== =================== ==========
+
+In func and bist the three clocks are asynchronous. In shift the tester drives
+``core_clk`` and ``ahb_hclk`` from one source with aligned rising edges and at most
+1 ns of skew at the ports, so the two are timed as synchronous clocks and every
+scan path between them is checked with that skew; only ``tap_tck`` stays
+asynchronous. The skew limit is part of the scan hand-off.
+
+Modes
+-----
+
+``func`` is the mission mode. ``shift`` is scan shift at 100 MHz, with
+``scan_en`` high and the TAP's ``TEST_MODE`` bit set. ``bist`` is the memory BIST
+at core speed, started from the TAP. The TAP is active in every mode, and its
+flops and the test-mode register are not scanned.
+
+``TEST_MODE`` bypasses the core reset synchronizer (so the tester controls the
+reset directly) and holds the clock gates open while ``scan_en`` is high.
+
+Resets
+------
+
+Each clock domain has its own reset.
+
+``core_rst_n`` is synchronized on both edges. Two synchronizer flops feed the
+port stage, which clears ``snap_ready`` and ``res_valid``; one cycle later the rest
+of the core logic enters reset. So neither link port can complete a transfer on
+the edge where the logic behind it enters reset, and both ports are low for the
+whole reset. On release the logic leaves reset first and the ports follow from it.
+The synchronized reset then stays asserted for 16 core cycles after the input
+rises, so that the fabric side sees the core-in-reset flag. Every core flop uses
+a synchronous reset, and the engines take the synchronized reset through the spine
+registers. The minimum length of ``core_rst_n`` is 4 core cycles with
+``core_clk`` running.
+
+``ahb_hresetn`` is deasserted synchronously to ``ahb_hclk``, as AMBA requires, and
+is used directly as a synchronous reset, so a transfer in the first cycle after it
+is served. Its minimum length is 2 fabric cycles.
+
+``tap_trst_n`` resets the TAP controller and the test-mode register
+asynchronously, as IEEE 1149.1 requires, so they are correct even with TCK
+parked. Its minimum length is 10 ns.
+
+What a reset of one domain alone does:
+
+============== ==================================================================
+reset          effect
+============== ==================================================================
+core alone     frames in flight, loaded snapshots and the result being sent are lost; ``snap_ready`` and ``res_valid`` are low during the reset; counters and ``MALFORMED`` clear; the core configuration returns to defaults and is refreshed from the fabric registers within about 30 ns of the release; AHB accesses to core-side registers answer ERROR while the fabric sees the core in reset; a BIST run is abandoned (done and fail bits clear)
+fabric alone   the fabric registers return to defaults; a core-side access in progress is dropped; the core keeps running and receives the default configuration within about 30 ns, at the next frame start it takes effect
+TAP alone      the TAP returns to Test-Logic-Reset with IDCODE selected; ``TEST_MODE`` clears; a BIST run in progress continues and its status stays readable
+============== ==================================================================
+
+Crossings
+=========
+
+Crossings are few and named.
+
+Configuration (fabric to core)
+  The fabric sends ``CONFIG`` continuously: it copies the register into a holding
+  register (which has no reset), toggles a request, and waits for the core's
+  acknowledge toggle before the next copy. The core synchronizes the request,
+  captures the holding register when the request changes, and returns the
+  acknowledge. Because transfers never stop, the core receives the current value
+  within a few cycles after either side's reset, whatever the number of earlier
+  writes. The engines take the configuration at each ``cmd_start``. After a
+  fabric reset the fabric waits 4 cycles before its first copy, so the holding
+  register never changes while the core captures a request that the reset itself
+  toggled.
+
+Core-side registers (both ways)
+  An AHB access to a core-side register (the counters and ``STATUS``) toggles a
+  request carrying the address and, for a write of ``STATUS``, the clear mask. The
+  core captures the requested value into a holding register with no reset, applies
+  the clear, and toggles the acknowledge. The fabric holds the bus with wait states
+  until the acknowledge arrives, checks the synchronized core-in-reset flag one
+  cycle later, and answers OKAY with the held value or ERROR. No new request starts
+  while one is outstanding.
+
+Core in reset (core to fabric)
+  A level from the core's reset stage through a two-flop synchronizer. While it is
+  high, accesses to core-side registers answer ERROR without a request.
+
+BIST start (TCK to core) and status (core to TCK)
+  The start is a toggle through a two-flop synchronizer. Done is a level through a
+  two-flop synchronizer; the 80 fail bits are held data, stable once done is set,
+  and sampled on the TCK side only after done is seen. Pass is formed on the TCK
+  side from the fail bits.
+
+Test mode (TCK to both)
+  ``TEST_MODE`` is static during a test and is treated as a constant in each mode.
+
+Memory BIST
+===========
+
+The BIST controller in the hub runs March C- on all 80 macros in parallel: up
+(w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0), over 128
+addresses, one operation a cycle, for each of four data backgrounds (all zeros,
+0x5555..., 0x3333..., 0x0F0F...). The commands are pipelined along the spine to a
+collar in each macro wrapper, which compares the read data locally and keeps a
+sticky fail bit. The 64-word macros ignore addresses 64 to 127. A run takes about
+5,200 core cycles, against the 50,000 allowed.
+
+BIST owns the macros, so a start first stops the link. ``snap_ready`` falls, a
+result whose first beat has been offered completes, a readout in progress
+finishes into the result buffer, and any other frame in flight is abandoned
+without a result. The engines are held idle and both buffers are marked empty.
+After BIST the block returns to idle; a snapshot interrupted by the start
+continues as a malformed frame, which is dropped, and the next snapshot starts a
+clean frame.
+
+Floorplan and clocking
+======================
+
+The die is a rectangle of about 2:1 with the west hub, a horizontal spine and two
+rows of four engines (north row R0, south row MX, so every engine has its ports on
+the edge facing the spine). The link is on the west edge, the AHB and TAP ports on
+the north edge and the scan ports on the south edge. Engines route on M1 to M6
+with their supply pins on M6, the top's signals go up to M7, and M8 and M9 carry
+power. The figures of the floorplan are derived in the section Size and floorplan
+once the first synthesis has counted the cells.
+
+Inside an engine the ten macros stand in two rows of five toward the edge away
+from the spine, in facing pairs (R0 and MY) that share a 10 um pin channel. The
+lanes and the rotator fill the band between the macros and the spine edge, and
+the port registers sit along the spine edge. The macros are clocked from an early
+branch, about 50 ps ahead of the lane flops, which covers their 50 ps hold time.
+
+Size and floorplan
+==================
+
+To be completed from the first synthesis.
