@@ -75,16 +75,25 @@ bits        field   meaning
 
 The message from the row to its bit in column *j* is
 
-    R(j) = (-1)^(parity XOR sign(j)) * min(j == index ? min2 : min1, 62)
+    R(j) = (-1)^(parity XOR sign(j)) * min(j == index ? min2 : min1, 31)
 
-Magnitudes are limited to 62 wherever a record is used, for snapshot records as
-well as the engines' own. The reason is the readout: the value stored between
-passes is ``Q = sat(P' - R)``, and readout recovers the sign of ``P'`` as the sign
-of ``Q + R``. With ``|R| <= 62`` a saturated ``Q`` plus ``R`` always keeps the sign
-of ``P'``: if ``P' - R > 63`` then ``R < 0`` and ``63 + R >= 1``; if ``P' - R < -63``
-then ``R > 0`` and ``-63 + R <= -1``. With ``|R| = 63`` a true ``P' = -63`` and
-``R = +63`` would read back as 0, a flipped decision in a frame flagged as
-converged.
+Magnitudes are limited to 31 wherever a record is used, for snapshot records as
+well as the engines' own. The limit keeps every message within half the range of
+the posterior, for two reasons.
+
+* Stability. A posterior that has saturated at 63 still holds the sign of its bit
+  after a message is taken out: ``63 - 31 = 32``. With messages up to 62, a
+  noise-free frame whose posteriors saturate collapses to ``Q = 63 - 62 = 1`` in one
+  layer and flips every bit in the next; the reference model shows this for every
+  constant channel value from 5 to 63 within two iterations, and not with the
+  limit of 31.
+* Readout. The value stored between passes is ``Q = sat(P' - R)``, and readout
+  recovers the sign of ``P'`` as the sign of ``Q + R``. With ``|R| <= 62`` a saturated
+  ``Q`` plus ``R`` always keeps the sign of ``P'``: if ``P' - R > 63`` then ``R < 0``
+  and ``63 + R >= 1``; if ``P' - R < -63`` then ``R > 0`` and ``-63 + R <= -1``. With
+  ``|R| = 63`` a true ``P' = -63`` and ``R = +63`` would read back as 0, a flipped
+  decision in a frame flagged as converged. The limit of 31 meets this bound with
+  room to spare.
 
 Snapshot
 --------
@@ -199,8 +208,8 @@ The result of an engine that stopped in pass *n* is the hard-decision vector of
 P' of pass *n*. The engine reads Q(n, j) once more for each column, adds
 ``R_old(n, j)`` of the kept old record, and sends the 20 sign words, one per
 column, in the alignment of layer ``n mod 4``. The top rotates each word back to
-natural order. The limit of 62 on message magnitudes makes the sign of
-``Q + R_old`` equal to the sign of P' (see Formats).
+natural order. The limit on message magnitudes makes the sign of ``Q + R_old`` equal to the
+sign of P' (see Formats).
 
 Arbitration
 -----------
@@ -270,8 +279,8 @@ LLR-macro write-back of column *j* in pass *n*          ``6 + 23*n + j``
 ``st_valid`` for pass *n* in the output register        ``28 + 23*n``
 LLR load beat in the input register at cycle *a*        written at ``a + 1``
 check load beat in the input register at cycle *a*      all 7 words written by ``a + 5``
-``cmd_grant`` in the input register at cycle *g*        word *j* in the output register at ``g + 4 + j``
-engine idle after a grant at *g*                        from ``g + 21``
+``cmd_decide`` naming this engine, at cycle *g*         word *j* in the output register at ``g + 4 + j``
+engine idle after that decision at *g*                  from ``g + 21``
 ``cmd_abort`` in the input register at cycle *b*        no decode write from ``b + 1``
 ======================================================= ==========================
 
@@ -282,7 +291,8 @@ plane writes, and the sign-word write-backs use one check macro per cycle, so th
 seven words of a beat always find ports within five cycles.
 
 An engine that has stopped (converged or at its last pass) makes no further
-write-back and waits for ``cmd_grant`` or ``cmd_abort``. Halting happens before
+write-back and waits for ``cmd_decide`` or ``cmd_abort``. A ``cmd_decide`` that
+names another engine aborts it. Halting happens before
 the next pass writes, because the stopping test resolves before the first
 write-back of the next pass (cycle ``6 + 23*(n+1)`` against ``28 + 23*n`` minus the
 output register).
@@ -355,7 +365,8 @@ Dispatch and arbitration
 When a frame is loaded and ranked and the engines are idle, the top sends
 ``cmd_start`` with the buffer, the number of passes, the three positions and the
 iteration cap. It then collects the engines' pass reports, decides as described in
-Arbitration, sends ``cmd_grant`` to the winner and ``cmd_abort`` to the rest. The
+Arbitration and broadcasts ``cmd_decide`` with the winner's pattern number: the
+winner starts its readout and the others abort. The
 grant waits while the result buffer still holds an earlier result; this is the
 only way a stalled output slows the input.
 
@@ -545,6 +556,24 @@ from the spine, in facing pairs (R0 and MY) that share a 10 um pin channel. The
 lanes and the rotator fill the band between the macros and the spine edge, and
 the port registers sit along the spine edge. The macros are clocked from an early
 branch, about 50 ps ahead of the lane flops, which covers their 50 ps hold time.
+
+Power
+=====
+
+Bumps for each rail stand at a 50 um pitch over the whole outline. The top grid is
+a mesh on M8 and M9 with wide straps, fed over each bump's pad footprint rather
+than at one point, with M7 straps down to the engines' M6 supply pins and to the
+hub's own grid. The static drop must stay within 3% per rail at 1.25 times the
+peak load. Sign-off analyses the drop at the workload's power, so the limit there
+is 3% / 1.25 = 2.4%, shared as 2.0% for the top grid and 0.4% inside an engine.
+The peak case is the workload: every engine iterating on worst-noise frames while
+the next snapshot loads. Each SRAM macro counts as 2 mW in this analysis.
+
+The macros alone are 160 mW over about 0.11 mm2, and the clock pins of about
+62,000 flops add roughly 77 mW, so the density is near 2 W/mm2 before the logic
+and the clock tree. The top grid's strap widths are therefore set from the power
+estimate at the first placement, and the split between the levels is set again
+from the first measured drops, keeping the sum at 2.4%.
 
 Size and floorplan
 ==================

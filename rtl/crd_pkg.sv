@@ -24,7 +24,7 @@ package crd_pkg;
   localparam int REC_SIGN   = 18;
 
   // check messages are limited to this magnitude when used
-  localparam int MAX_MESSAGE = 62;
+  localparam int MAX_MESSAGE = 31;
 
   // passes: 4 per iteration plus the closing pass
   localparam int MAX_PASSES = 17;
@@ -50,5 +50,12 @@ package crd_pkg;
     '{6'd0,  6'd0,  6'd0,  6'd0,  6'd0,  6'd0,  6'd0,  6'd0,  6'd0,  6'd0,
       6'd0,  6'd0,  6'd0,  6'd0,  6'd0,  6'd0,  6'd0,  6'd0,  6'd0,  6'd0}
   };
+
+  // engine only: record planes prefetched during a pass (min1 and min2 bit 1);
+  // the other eleven are read straight into the old record at the pass boundary
+  localparam logic [17:0] PREFETCH_PLANES = 18'h000BF;
+
+  // engine only: cycles from cmd_abort in the input register to st_idle in the output register
+  localparam int ABORT_IDLE = 9;
 
 endpackage
