@@ -167,14 +167,21 @@ pass, and bits 2 to 81 the fail bits, bit ``2 + 10*e + m`` for macro *m* of engi
 the run has ended and cleared when a run starts or the core is reset. Pass is done
 with no fail bit set.
 
-``TEST_MODE`` is cleared by ``tap_trst_n`` and by Test-Logic-Reset. Data registers
-shift from ``tap_tdi`` toward ``tap_tdo``, least significant bit first.
+``TEST_MODE`` is cleared by ``tap_trst_n`` and by Test-Logic-Reset, so a scan
+sequence loads SCAN_SETUP again after any pass through Test-Logic-Reset. The
+instruction register and ``TEST_MODE`` update on the falling edge of ``tap_tck`` in
+Update-IR and Update-DR. Capture-DR of SCAN_SETUP loads the current ``TEST_MODE``.
+Data registers shift from ``tap_tdi`` toward ``tap_tdo``, least significant bit
+first. The fail bits of MBIST_STATUS read as zero until done is set.
 
 BIST from the TAP
 -----------------
 
 Load MBIST_START and pass through Run-Test/Idle to start a run; the run then
-proceeds on ``core_clk`` while the TAP may do anything. Load MBIST_STATUS and scan
+proceeds on ``core_clk`` while the TAP may do anything. Every entry into
+Run-Test/Idle with MBIST_START still in the instruction register, from Update-DR
+too, starts another run once the current one has ended, so load another
+instruction after the start. Load MBIST_STATUS and scan
 its data register to read done, pass and the fail bits. A run takes about 5,200
 core cycles after the link has stopped. A start while a run is in progress is
 ignored.

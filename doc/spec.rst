@@ -458,8 +458,9 @@ port stage, which clears ``snap_ready`` and ``res_valid``; one cycle later the r
 of the core logic enters reset. So neither link port can complete a transfer on
 the edge where the logic behind it enters reset, and both ports are low for the
 whole reset. On release the logic leaves reset first and the ports follow from it.
-The synchronized reset then stays asserted for 16 core cycles after the input
-rises, so that the fabric side sees the core-in-reset flag. Every core flop uses
+The synchronized reset then stays asserted for 16 more core cycles after the
+synchronizer releases it (20 cycles after the input rises), so that the fabric
+side sees the core-in-reset flag. Every core flop uses
 a synchronous reset, and the engines take the synchronized reset through the spine
 registers. The minimum length of ``core_rst_n`` is 4 core cycles with
 ``core_clk`` running.
@@ -495,13 +496,16 @@ Configuration (fabric to core)
   acknowledge. Because transfers never stop, the core receives the current value
   within a few cycles after either side's reset, whatever the number of earlier
   writes. The engines take the configuration at each ``cmd_start``. After a
-  fabric reset the fabric waits 4 cycles before its first copy, so the holding
-  register never changes while the core captures a request that the reset itself
-  toggled.
+  fabric reset the fabric waits 4 cycles before its first copy or request, so a
+  holding register never changes while the core captures a request that the reset
+  itself toggled.
 
 Core-side registers (both ways)
   An AHB access to a core-side register (the counters and ``STATUS``) toggles a
-  request carrying the address and, for a write of ``STATUS``, the clear mask. The
+  request carrying the address, for a write of ``STATUS`` the clear mask, and a tag
+  bit equal to the new request level. The core acts on a request only when the tag
+  matches the synchronized request, so a request toggled by a fabric reset never
+  repeats the last clear. The
   core captures the requested value into a holding register with no reset, applies
   the clear, and toggles the acknowledge. The fabric holds the bus with wait states
   until the acknowledge arrives, checks the synchronized core-in-reset flag one
@@ -513,7 +517,10 @@ Core in reset (core to fabric)
   high, accesses to core-side registers answer ERROR without a request.
 
 BIST start (TCK to core) and status (core to TCK)
-  The start is a toggle through a two-flop synchronizer. Done is a level through a
+  The start is a level from a TCK flop that is high while the TAP is in
+  Run-Test/Idle with MBIST_START in the instruction register; the core starts a
+  run on its synchronized rising edge. A toggle would flip on ``tap_trst_n`` alone
+  and start a run. Done is a level through a
   two-flop synchronizer; the 80 fail bits are held data, stable once done is set,
   and sampled on the TCK side only after done is seen. Pass is formed on the TCK
   side from the fail bits.
