@@ -247,7 +247,18 @@ keeps word *w* in macro ``w mod 3`` at row ``14*s + w/3``, so consecutive words 
 different macros and nine slots fill 126 of the 128 rows.
 
 The decoding frame uses five slots (the old records of the four layers and the
-new record being written); the loading frame uses four. The slot of an old record
+new record being written); the loading frame uses four. Each buffer owns four
+slots, and the spare slot swaps with the old record's slot when a pass advances,
+so no allocation table is needed. The spare words 38 to 41 of a record are not
+stored.
+
+Only 7 of the 18 planes of the next layer's old record are prefetched during a
+pass (min1 and bit 1 of min2 among them); the other 11 are read straight into the
+old-record register at the pass boundary, which saves about 770 flops an engine.
+Pass 0 needs all 18 planes of layer 0 by its fourth cycle, so the engine preloads
+them whenever its record registers are free, and ``cmd_start`` finds them loaded.
+After a halt the kept old record is read back from memory for the readout, which
+is why ``cmd_decide`` must not come before cycle ``30 + 23*n``. The slot of an old record
 is freed once the stopping test of its pass has resolved without convergence; it
 then takes the next new record. In pass *n* the engine reads one sign word of the
 old record per column, prefetches the 18 planes of the next layer's old record
@@ -282,6 +293,8 @@ check load beat in the input register at cycle *a*      all 7 words written by `
 ``cmd_decide`` naming this engine, at cycle *g*         word *j* in the output register at ``g + 4 + j``
 engine idle after that decision at *g*                  from ``g + 21``
 ``cmd_abort`` in the input register at cycle *b*        no decode write from ``b + 1``
+``st_idle`` after that abort                            from ``b + 9``; ``cmd_start`` from ``b + 10``
+``cmd_decide`` after a halt in pass *n*                 no earlier than ``30 + 23*n``
 ======================================================= ==========================
 
 So an LLR beat may arrive at cycle *a* only if ``a + 1`` is not a write-back
@@ -328,28 +341,54 @@ Pacing
 ------
 
 The engines' load registers cannot be stalled, so the top accepts a beat only
-when the beat will find its write ports free when it reaches the engines. It keeps
-its own copy of the engines' schedule, counted from the cycle it sent
-``cmd_start``, and raises ``snap_ready`` in a cycle only if the next beat of the
-frame is allowed:
+when the beat will find its write ports free when it reaches the engines. It
+keeps its own copy of the engines' schedule, counted from the cycle in which it
+sent ``cmd_start``. A load beat leaves the hub from the port flops in the cycle
+after it is taken and follows the same spine path as the commands, so a beat
+taken in cycle *R* of a frame started in cycle *S* is in the engines' input
+registers at engine cycle ``R + 1 - S``, and an LLR beat is written at
+``R + 2 - S``.
 
-* beat 0 (syndrome): a buffer is free for loading and the ranking unit is free;
-* an LLR beat: its LLR write cycle at the engines is not a write-back cycle of the
-  decode in progress;
-* any beat after a check beat: at least six cycles after that beat;
-* beat 44: only once the engines are idle, or the frame being decoded has been
-  granted its readout, so that the frame starts soon after its last beat;
-* never while the core is in reset or BIST owns the memories.
+``snap_ready`` is decided one cycle ahead from registers only, never from
+``snap_valid``. Whether a beat offered in a cycle is taken is seen only in the
+next cycle, so after offering a syndrome, LLR or check beat the top drops
+``snap_ready`` for at least one cycle. It raises ``snap_ready`` only if the next
+beat of the frame is allowed:
 
-A buffer is free for loading once the frame last decoded in it has finished its
-readout or been aborted. Beats after beat 44 of a malformed frame are accepted at
-one a cycle and dropped.
+================ ===============================================================
+beat             accepted when
+================ ===============================================================
+0 (syndrome)     a buffer is free for loading and the ranking unit has handed the previous frame's positions to ``cmd_start``
+1 to 20 (LLR)    the beat's LLR write cycle at the engines is not a write-back cycle of the decode in progress
+21 to 43         no further condition
+44               the engines are idle or the frame being decoded has been granted its readout
+any              at least six cycles after a check beat, and never while the core is in reset or a BIST request is pending
+================ ===============================================================
 
-With idle engines the syndrome and LLR beats are taken at one a cycle and the
-check beats at one every six cycles. During a decode the LLR write port is free
-three cycles in every 23, and each free cycle takes one beat. The cycle figures
-that follow from this (idle load time, load time during a decode, frame interval
-and result latency) are derived in the section Cycle budget.
+The write-back cycles are assumed for every pass up to the last one of the
+frame's iteration cap until ``cmd_decide`` has been sent, because the top does
+not know which engines have halted. A buffer is free for loading once the frame
+last decoded in it has finished its readout or been aborted. ``cmd_start`` is
+sent once a frame is loaded and ranked, the engines are idle, and at least six
+cycles have passed since the frame's last check beat left the hub. The engines
+count as idle 21 cycles after ``cmd_decide`` left the hub, which is when the
+winner's readout ends.
+
+The ranking unit takes a beat in two halves on consecutive cycles, so syndrome
+and LLR beats are accepted at most every other cycle. With idle engines and
+``snap_valid`` held high, LLR beat *k* is taken 2\ *k* cycles after beat 0, beat
+21 two cycles after beat 20, and each later check beat six cycles after the one
+before it, so beat 44 is taken 180 cycles after beat 0. During a decode the LLR
+write port is free three cycles in every 23, and two of them take a beat, so the
+20 LLR beats of the next frame take ten passes.
+
+Beats after beat 44 of a malformed frame, and the remaining beats of a frame cut
+by a BIST request, are accepted at one a cycle and dropped. The first of them
+waits the six cycles that follow any check beat.
+
+The cycle figures that follow from these rules (idle load time, load time
+during a decode, frame interval and result latency) are derived in the section
+Cycle budget.
 
 Ranking
 -------
@@ -392,30 +431,63 @@ buffer is marked empty, the malformed counter is incremented and the sticky
 Cycle budget
 ============
 
-The figures below follow from the schedule; the testbench measures the frame
-interval and result latency and prints them.
+The figures below are counted from the register stages of the implementation.
+The hub's own cycles are used throughout: a command leaves the hub when it is in
+the hub's output register, and the first spine stage takes it at the next edge.
+The engines of column *c* see a command 2 + *c* cycles after it left the hub, and
+their reports reach the hub *c* + 1 cycles after the engines' output registers.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
+   * - step, at the cap of four iterations (17 passes)
      - cycles
-   * - decode at the cap, 17 passes of 23
-     - 391
-   * - last report after pass 16 (report at 28 + 23*16 = 396 less the first read at 1)
+   * - ``cmd_start`` leaves the hub, to engine cycle 0 in column 3
      - 5
-   * - report through the return spine, arbiter, grant through the spine (up to column 3)
-     - at most 16
-   * - readout reads, until the engine is idle
+   * - last report, engine cycle 28 + 23*16
+     - 396
+   * - report back through four return stages
+     - 4
+   * - arbiter registers the report, decides and sends ``cmd_decide``
+     - 2
+   * - ``cmd_start`` to ``cmd_decide``, in total
+     - 407
+   * - ``cmd_decide`` to the engines' idle, when the next ``cmd_start`` can leave
      - 21
-   * - engine occupancy per frame at the cap, about
-     - 433 (limit 448)
+   * - frame interval at the cap
+     - 428 (limit 448)
 
-The result latency from the last snapshot beat is bounded by the hold-back of
-beat 44: it is accepted only once the frame before it has been granted, so its
-frame starts within about 30 cycles. Adding 433 cycles of decode and readout, the
-return of the last word and the 11 result beats gives a latency of about 490
-cycles against the limit of 512.
+The next snapshot loads during the decode. Its beat 0 is taken in the cycle after
+``cmd_start`` of the frame before it, its LLR beats take ten passes, and its beat
+43 is taken 364 cycles after beat 0. Beat 44 is then held back until two cycles
+after ``cmd_decide``, so the frame always starts 19 cycles after its last beat
+when it has been waiting.
+
+The result latency counts from the transfer of beat 44 to the transfer of
+``res_last``, with ``res_ready`` held high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step, winner in column *c*
+     - cycles
+   * - beat 44 to ``cmd_start`` (the hold-back case)
+     - 19
+   * - ``cmd_start`` to ``cmd_decide``
+     - 407
+   * - ``cmd_decide`` to the last readout word at the hub
+     - 26 + 2\ *c*
+   * - word written, result complete, status beat offered
+     - 2
+   * - ten data beats, ``res_last`` taken
+     - 10
+   * - result latency at most (column 3)
+     - 470 (limit 512)
+
+With idle engines ``cmd_start`` follows beat 44 by seven cycles, and the latency is
+at most 458. The idle load time is 180 cycles from beat 0 to beat 44 (see Pacing).
+A stalled ``res_ready`` holds ``cmd_decide`` back while the result buffer is full,
+which lengthens both figures by the length of the stall.
 
 Clocks, resets and modes
 ========================
