@@ -126,7 +126,7 @@ status bits meaning
 8:4         pass in which the winner converged, or the last pass run
 11:9        iteration cap used for the frame (1 to 4)
 15:12       zero
-31:16       frame number: results sent since the core reset, modulo 65,536
+31:16       frame number: results sent before this one since the core reset, modulo 65,536 (the first result is 0)
 42:32       first (least reliable) ranked bit
 47:43       zero
 58:48       second ranked bit
@@ -362,7 +362,7 @@ beat             accepted when
 1 to 20 (LLR)    the beat's LLR write cycle at the engines is not a write-back cycle of the decode in progress
 21 to 43         no further condition
 44               the engines are idle or the frame being decoded has been granted its readout
-any              at least six cycles after a check beat, and never while the core is in reset or a BIST request is pending
+any              at least six cycles after a check beat, and never while the core is in reset, a BIST request is pending or BIST owns the memories
 ================ ===============================================================
 
 The write-back cycles are assumed for every pass up to the last one of the
@@ -393,9 +393,13 @@ Cycle budget.
 Ranking
 -------
 
-The ranking unit computes the 64 keys of each LLR beat as it passes, finds the
-three smallest in the beat with a pipelined tree, and merges them with the three
-kept so far. It finishes a few cycles after beat 20, long before the check beats
+The ranking unit computes the keys of each LLR beat as it passes, in two halves
+of 32 lanes on consecutive cycles: the low half from the port flops and the high
+half from the first spine stage, which holds the same beat a cycle later. For each
+half it finds the three smallest keys with a pipelined tree and merges them with
+the three kept so far. Working in halves saves about 4,000 cells and 300 flops
+against a tree over all 64 lanes, at the cost of taking LLR beats every other
+cycle. Ranking finishes a few cycles after beat 20, long before the check beats
 end, and the three positions go to the engines with ``cmd_start``.
 
 Dispatch and arbitration
@@ -406,7 +410,7 @@ When a frame is loaded and ranked and the engines are idle, the top sends
 iteration cap. It then collects the engines' pass reports, decides as described in
 Arbitration and broadcasts ``cmd_decide`` with the winner's pattern number: the
 winner starts its readout and the others abort. The
-grant waits while the result buffer still holds an earlier result; this is the
+decision waits while the result buffer still holds an earlier result; this is the
 only way a stalled output slows the input.
 
 Result buffer
