@@ -96,6 +96,7 @@
   "spec": "doc/spec.rst",
   "model": "model/crd_model.py",
   "macros": [
+    "crd_engine",
     "fakeregfile_64x64",
     "fakeregfile_128x64"
   ],

@@ -122,11 +122,14 @@ a multiple of 4
 address above 0x01C, aligned word           OKAY, reads zero, writes ignored
 fabric-side register                        OKAY, no wait state
 core-side register, core running            wait states until the value has crossed (typically 6 to 10 fabric cycles), then OKAY
-core-side register, core in reset           ERROR (two cycles), no effect, also when the reset starts during the wait states
+core-side register, core in reset           ERROR (two cycles), no effect
 =========================================== ==================================================
 
 A read of a core-side register returns a value that the core held at one core
-edge during the wait states. A write of 1 to ``STATUS`` bit 0 clears the bit at one
+edge during the wait states. When a core reset starts during the wait states the
+transfer ends either with ERROR, or with OKAY and the value captured before the
+reset (the counters' values before the reset, or zero), depending on whether the
+core had already answered; it never hangs. A write of 1 to ``STATUS`` bit 0 clears the bit at one
 core edge during the wait states. ``hburst`` and ``hprot`` are ignored, so bursts
 act as sequences of single transfers. A transfer in the first cycle after
 ``ahb_hresetn`` rises is served. Writes to read-only registers are ignored with

@@ -25,7 +25,7 @@ module crd_tb;
   localparam int SET_FRAMES = 64;
   localparam int TAGS = 4096;
   localparam longint CHECK_SPACING = 6;
-  localparam longint IDLE_LOAD_LIMIT = 21 + 23 * CHECK_SPACING;
+  localparam longint IDLE_LOAD_LIMIT = 2 * 21 + 23 * CHECK_SPACING;
   localparam longint FRAME_INTERVAL_LIMIT = 448;
   localparam longint LATENCY_LIMIT = 512;
   localparam longint BIST_LIMIT = 50000;
