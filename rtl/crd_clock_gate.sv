@@ -1,4 +1,4 @@
-// Clock gate, mapped to ICGx1_ASAP7_75t_R by the flow
+// Clock gate, mapped to ICGx1_ASAP7_75t_L by the flow
 module crd_clock_gate (
   input  logic clk,
   input  logic enable,

@@ -1,0 +1,153 @@
+# Chase re-decoder: implementation flow and checks
+
+SHELL := /bin/bash
+NUM_THREADS ?= 4
+export NUM_THREADS
+export TMPDIR := /tmp
+
+JSON_crd_engine ?= designs/crd_engine.json
+JSON_crd_top ?= design.json
+
+sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+lib_scripts := flow/lib/kit.tcl flow/lib/setup.tcl
+
+# A stage runs quietly into its log and shows the end of it when it fails.
+define run_stage
+	@mkdir -p build/$(1)
+	@echo "$(1): $(3)"
+	@DESIGN=$(1) DESIGN_JSON=$(JSON_$(1)) $(2) > build/$(1)/$(3).log 2>&1 || { tail -n 40 build/$(1)/$(3).log; exit 1; }
+endef
+
+.PHONY: all ci-flow place-top clock-engine engine-views synth-top synth-engine place-engine timing-engine stat-engine ci-engine-place \
+	check-floorplan check-floorplan-selftest signoff-early-engine signoff-early-top clean-engine
+
+all: timing-engine
+
+# Every stage database stays, so that a stage can restart from the one before it
+.SECONDARY:
+
+# Targets by level
+synth-engine: build/crd_engine/synth.v
+place-engine: build/crd_engine/placed.odb
+timing-engine: build/crd_engine/placed_timing.rpt
+clock-engine: build/crd_engine/clock.odb
+synth-top: build/crd_top/synth.v
+place-top: build/crd_top/placed.odb
+
+# Synthesis
+build/crd_engine/synth.v: $(call sources,$(JSON_crd_engine)) $(JSON_crd_engine) flow/lib/synth.tcl \
+		flow/lib/kit.tcl flow/lib/cells_clock_gate.v flow/crd_engine/setup.tcl
+	$(call run_stage,crd_engine,yosys -c flow/lib/synth.tcl,synth)
+
+build/crd_top/synth.v: $(call sources,$(JSON_crd_top)) $(JSON_crd_top) flow/lib/synth.tcl \
+		flow/lib/kit.tcl flow/lib/cells_clock_gate.v flow/crd_top/setup.tcl
+	$(call run_stage,crd_top,yosys -c flow/lib/synth.tcl,synth)
+
+# Cells and flops of each engine unit, mapped without flattening
+build/crd_engine/unit_stat.json: $(call sources,$(JSON_crd_engine)) flow/lib/synth.tcl
+	$(call run_stage,crd_engine,env UNIT_STAT=1 yosys -c flow/lib/synth.tcl,unit_stat)
+
+stat-engine: build/crd_engine/unit_stat.json
+	python3 scripts/unit_stat.py $<
+
+# Stages shared by the levels
+build/%/floorplan.odb: build/%/synth.v flow/%/floorplan.tcl flow/%/setup.tcl flow/lib/floorplan.tcl $(lib_scripts) \
+		constraints/%/common.sdc constraints/%/func.sdc
+	$(call run_stage,$*,openroad -no_init -exit flow/$*/floorplan.tcl,floorplan)
+
+build/%/scan.odb: build/%/floorplan.odb flow/lib/scan.tcl
+	$(call run_stage,$*,openroad -no_init -exit flow/lib/scan.tcl,scan)
+
+build/%/pins.odb: build/%/scan.odb flow/%/pins.tcl flow/lib/pins.tcl
+	$(call run_stage,$*,openroad -no_init -exit flow/$*/pins.tcl,pins)
+
+build/%/pdn.odb: build/%/pins.odb flow/%/pdn.tcl
+	$(call run_stage,$*,openroad -no_init -exit flow/$*/pdn.tcl,pdn)
+
+build/%/global_place.odb: build/%/pdn.odb flow/lib/global_place.tcl
+	$(call run_stage,$*,openroad -no_init -exit flow/lib/global_place.tcl,global_place)
+
+build/%/placed.odb: build/%/global_place.odb flow/lib/detail_place.tcl
+	$(call run_stage,$*,openroad -no_init -exit flow/lib/detail_place.tcl,detail_place)
+
+build/%/clock.odb: build/%/placed.odb flow/%/clock.tcl
+	$(call run_stage,$*,openroad -no_init -exit flow/$*/clock.tcl,clock)
+
+build/%/placed_timing.rpt: build/%/placed.odb flow/lib/report_timing.tcl
+	$(call run_stage,$*,openroad -no_init -exit flow/lib/report_timing.tcl,report_timing)
+	@head -n 4 $@
+
+# The top places the engines from their views
+build/crd_top/floorplan.odb: build/crd_engine/crd_engine.lef
+
+# Views of the engine for the top, from its latest stage
+ENGINE_VIEW_STAGE ?= placed
+
+# One session a corner, since a session with several gives every view the slow corner's delays.
+engine_views := $(foreach role,slow typical fast,build/crd_engine/crd_engine_$(role).lib)
+
+build/crd_engine/crd_engine.lef $(engine_views) &: build/crd_engine/$(ENGINE_VIEW_STAGE).odb flow/lib/abstract.tcl
+	$(call run_stage,crd_engine,env ABSTRACT_STAGE=$(ENGINE_VIEW_STAGE) CORNER=SS openroad -no_init -exit flow/lib/abstract.tcl,abstract_slow)
+	$(call run_stage,crd_engine,env ABSTRACT_STAGE=$(ENGINE_VIEW_STAGE) CORNER=TT openroad -no_init -exit flow/lib/abstract.tcl,abstract_typical)
+	$(call run_stage,crd_engine,env ABSTRACT_STAGE=$(ENGINE_VIEW_STAGE) CORNER=FF openroad -no_init -exit flow/lib/abstract.tcl,abstract_fast)
+
+engine-views: build/crd_engine/crd_engine.lef $(engine_views)
+
+# Checks
+# The flow's share of CI: the engine through global placement, the floorplan check and its
+# self-test, and the early sign-off of both levels.
+ci-flow: ci-engine-place check-floorplan-selftest signoff-early-engine signoff-early-top
+
+ci-engine-place: build/crd_engine/global_place.odb
+	$(call run_stage,crd_engine,env STAGE=global_place openroad -no_init -exit scripts/check_place.tcl,check_place)
+	@grep '^check_place' build/crd_engine/check_place.log
+
+check-floorplan: build/crd_engine/placed.odb scripts/check_floorplan.tcl
+	$(call run_stage,crd_engine,env STAGE=placed openroad -no_init -exit scripts/check_floorplan.tcl,check_floorplan)
+	@grep '^check_floorplan' build/crd_engine/check_floorplan.log
+
+# Each broken copy of the placed engine must fail the check with its own message.
+selftest_faults := pin_side:is.on.the.north.edge orientation:not.R0.or.MY keep_out:has.no.keep-out
+
+check-floorplan-selftest: check-floorplan scripts/break_floorplan.tcl
+	@for fault in $(selftest_faults); do \
+	  kind=$${fault%%:*}; says=$${fault#*:}; \
+	  DESIGN=crd_engine KIND=$$kind openroad -no_init -exit scripts/break_floorplan.tcl > build/crd_engine/broken_$$kind.log 2>&1 \
+	    || { echo "selftest: could not break $$kind"; tail -n 20 build/crd_engine/broken_$$kind.log; exit 1; }; \
+	  if DESIGN=crd_engine ODB=build/crd_engine/broken_$$kind.odb openroad -no_init -exit scripts/check_floorplan.tcl \
+	      > build/crd_engine/broken_$$kind.check.log 2>&1; then \
+	    echo "selftest: the check passed the broken copy ($$kind)"; exit 1; \
+	  fi; \
+	  grep -E "check_floorplan FAIL: .*$${says//./ }" build/crd_engine/broken_$$kind.check.log | head -n 1 \
+	    || { echo "selftest: $$kind failed without saying '$${says//./ }'"; exit 1; }; \
+	done
+	@echo "selftest: the floorplan check fails each broken copy"
+
+signoff-early-engine: build/crd_engine/placed.odb
+	signoff run signoff/crd_engine.toml --early build/crd_engine/placed.odb --out build/signoff-early-engine
+
+signoff-early-top: build/crd_top/synth.v build/crd_engine/crd_engine.lef $(engine_views)
+	signoff run signoff/crd_top.toml --early build/crd_top/synth.v --out build/signoff-early-top
+
+clean-engine:
+	rm -rf build/crd_engine
+
+# Continuous integration: the model's tests, the bench and mutants at both levels, and the flow's share
+.PHONY: ci model-test bench-top bench-engine mutants-top mutants-engine
+
+ci: model-test bench-top bench-engine mutants-top mutants-engine ci-flow
+
+model-test:
+	python3 -m pytest model -q -p no:cacheprovider
+
+bench-top:
+	signoff run signoff/crd_top.toml --only lock,design,bench --out build/signoff-top-bench
+
+bench-engine:
+	signoff run signoff/crd_engine.toml --only lock,design,bench --out build/signoff-engine-bench
+
+mutants-top:
+	signoff run signoff/crd_top.toml --only mutants --out build/signoff-top-mutants
+
+mutants-engine:
+	signoff run signoff/crd_engine.toml --only mutants --out build/signoff-engine-mutants

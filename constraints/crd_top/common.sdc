@@ -1,0 +1,12 @@
+# Top drivers, loads and derates for every mode (ps, fF)
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+set_load 5.0 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The register-file views exist at the typical corner only, so they carry 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells -quiet */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells -quiet */fakeregfile_*]

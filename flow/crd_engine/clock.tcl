@@ -1,0 +1,124 @@
+# Engine clock tree
+source flow/lib/setup.tcl
+read_stage placed
+
+set block [ord::get_db_block]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Register file clocks
+# Their inputs need 50 ps of hold. We keep their clock pins off the tree while it is built, then
+# give each register file a buffer beside its clock pins and feed that from the tree net whose
+# arrival puts the pins about 50 ps ahead of the mean lane flop, instead of a hold buffer on
+# each of its 200 inputs.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pins {}
+    foreach name {rclk wclk} {
+      set iterm [$inst findITerm $name]
+      lappend pins $iterm
+      $iterm disconnect
+    }
+    lappend macros [list $inst $pins]
+  }
+}
+
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -sink_clustering_enable -balance_levels
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean arrival at the flops, and the arrival at every tree buffer's output
+set arrivals {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
+  if {[get_property $pin is_register_clock]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set flop_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || ![string match clknet* [$net getName]]} {
+    continue
+  }
+  set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+  lassign [$inst getLocation] x y
+  lappend candidates [list $net $arrival $x $y]
+}
+
+# First pick: the branch 75 ps ahead of the mean, allowing about 25 ps for the new buffer and
+# its net. The pins are then measured and each buffer moves once to the branch that brings its
+# register file nearest to 50 ps ahead.
+proc best_branch {candidates target pin_x pin_y} {
+  set best ""
+  set best_cost 0
+  foreach candidate $candidates {
+    lassign $candidate net arrival x y
+    set cost [expr {abs($arrival - $target) + 0.5 * (abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+set buffers {}
+set index 0
+foreach macro $macros {
+  lassign $macro inst pins
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] register_file_clock_buffer_$index]
+  [$buffer findITerm A] connect [best_branch $candidates [expr {$flop_mean - 75}] $pin_x $pin_y]
+  set branch [odb::dbNet_create $block register_file_clock_$index]
+  $branch setSigType CLOCK
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $pins {
+    $iterm connect $branch
+  }
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend buffers [list $buffer [lindex $pins 0] $pin_x $pin_y]
+  incr index
+}
+estimate_parasitics -placement
+
+foreach entry $buffers {
+  lassign $entry buffer pin pin_x pin_y
+  set name [$buffer getName]
+  set offset [expr {[get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise] - \
+    [get_property [get_pins $name/A] arrival_max_rise]}]
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [best_branch $candidates [expr {$flop_mean - 50 - $offset}] $pin_x $pin_y]
+}
+global_connect
+detailed_placement
+
+# Skew with the built tree
+# The SDC is read again once the tree exists, so that port budgets count from the registers'
+# mean clock arrival.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set report [open $build/clock_skew.rpt w]
+puts $report [format "mean flop clock arrival %.1f ps" $flop_mean]
+foreach macro $macros {
+  lassign $macro inst pins
+  set name [$inst getName]
+  puts $report [format "%s rclk %.1f ps" $name [get_property [get_pins $name/rclk] arrival_max_rise]]
+}
+close $report
+report_clock_skew >> $build/clock_skew.rpt
+report_checks -path_delay min -to [get_pins {*u_macro/wdata_in* *u_macro/waddr_in* *u_macro/raddr_in*}] \
+  -group_path_count 5 >> $build/clock_skew.rpt
+check_placement
+
+write_stage clock

@@ -1,0 +1,23 @@
+# Abstract and timing view of a hardened level at one corner, for the level above
+source flow/lib/setup.tcl
+set stage $::env(ABSTRACT_STAGE)
+read_db $build/$stage.odb
+
+# Once the tree is built, the view carries its real clock arrivals.
+set tree_built [llength [get_nets -quiet clknet*]]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
+read_constraints
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+write_abstract_lef -bloat_occupied_layers $build/$design.lef
+
+# The view leaves the port drivers to the level above. With the SDC's own driving cell in it,
+# every arc would carry that cell's delay a second time.
+set_input_transition 0 [all_inputs]
+estimate_parasitics -placement
+set role [dict get {SS slow TT typical FF fast} $corner]
+write_timing_model -library_name ${design}_$role $build/${design}_$role.lib

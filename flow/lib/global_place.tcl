@@ -1,0 +1,15 @@
+# Global placement, timing driven on the main mode, then the scan chains by placement
+source flow/lib/setup.tcl
+read_stage pdn
+
+set_routing_layers -signal $min_layer-$max_layer
+global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
+
+if {[info exists scan_chains]} {
+  source flow/lib/scan_chains.tcl
+}
+
+# Supplies of the cells that placement added
+global_connect
+
+write_stage global_place
