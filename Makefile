@@ -151,3 +151,10 @@ mutants-top:
 
 mutants-engine:
 	signoff run signoff/crd_engine.toml --only mutants --out build/signoff-engine-mutants
+
+# README picture of the placed top, drawn from its DEF
+.PHONY: picture-top
+picture-top: build/crd_top/placed.odb build/crd_engine/crd_engine.lef scripts/layout_picture.py
+	echo 'read_db build/crd_top/placed.odb; write_def build/crd_top/placed.def' > build/crd_top/write_def.tcl
+	openroad -no_init -exit build/crd_top/write_def.tcl > build/crd_top/write_def.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py build/crd_top/placed.def doc/images/crd_top_placed.png 1000 500 build/crd_engine/crd_engine.lef

@@ -83,7 +83,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_hub_control.u_a
 
 # BIST start, TCK to core
 set_max_delay 941 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_pins u_hub_control.u_mbist.u_bist_start_sync.stage1_q*/D]
-# The start toggle crosses through a synchronizer
+# The start level crosses through a synchronizer
 set_false_path -hold -from [get_clocks tap_tck] -to [get_pins u_hub_control.u_mbist.u_bist_start_sync.stage1_q*/D]
 
 # BIST done and fail bits, core to TCK
