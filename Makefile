@@ -133,9 +133,9 @@ clean-engine:
 	rm -rf build/crd_engine
 
 # Continuous integration: the model's tests, the bench and mutants at both levels, and the flow's share
-.PHONY: ci model-test bench-top bench-engine mutants-top mutants-engine
+.PHONY: ci model-test bench-top bench-engine coverage-top mutants-top mutants-engine
 
-ci: model-test bench-top bench-engine mutants-top mutants-engine ci-flow
+ci: model-test bench-top bench-engine coverage-top mutants-top mutants-engine ci-flow
 
 model-test:
 	python3 -m pytest model -q -p no:cacheprovider
@@ -145,6 +145,9 @@ bench-top:
 
 bench-engine:
 	signoff run signoff/crd_engine.toml --only lock,design,bench --out build/signoff-engine-bench
+
+coverage-top:
+	signoff run signoff/crd_top.toml --only coverage --out build/signoff-top-coverage
 
 mutants-top:
 	signoff run signoff/crd_top.toml --only mutants --out build/signoff-top-mutants
