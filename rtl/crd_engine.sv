@@ -54,6 +54,15 @@ module crd_engine
   output logic [7:0]   scan_out
 );
 
+  // reset register
+  // core_rst_n comes through the spine like the other link inputs, so we register it
+  // next to its pin as well. The engine enters and leaves reset one cycle after the pin.
+  logic reset_n_q;
+
+  always_ff @(posedge core_clk) begin
+    reset_n_q <= core_rst_n;
+  end
+
   // input registers
   logic         llr_beat_q;
   logic         check_beat_q;
@@ -78,7 +87,7 @@ module crd_engine
   logic         bist_invert_q;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n_q) begin
       llr_beat_q <= 1'b0;
       check_beat_q <= 1'b0;
       cmd_start_q <= 1'b0;
@@ -186,7 +195,7 @@ module crd_engine
 
   crd_engine_sequencer u_sequencer (
     .clk                 (core_clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (reset_n_q),
     .start_command       (cmd_start_q),
     .abort_command       (cmd_abort_q),
     .decide_command      (cmd_decide_q),
@@ -253,7 +262,7 @@ module crd_engine
 
   crd_engine_check_control u_check_control (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (reset_n_q),
     .bist_mode      (bist_mode_q),
     .running        (running),
     .busy           (busy),
@@ -432,7 +441,7 @@ module crd_engine
 
     crd_sram_64x64 u_sram (
       .clk             (core_clk),
-      .rst_n           (core_rst_n),
+      .rst_n           (reset_n_q),
       .read_enable     (llr_read_enable),
       .read_address    (llr_read_address),
       .read_data       (llr_read_data[b]),
@@ -470,7 +479,7 @@ module crd_engine
 
     crd_sram_128x64 u_sram (
       .clk             (core_clk),
-      .rst_n           (core_rst_n),
+      .rst_n           (reset_n_q),
       .read_enable     (check_read_enable[m]),
       .read_address    (check_read_address[m]),
       .read_data       (check_read_data[m]),
@@ -499,7 +508,7 @@ module crd_engine
   logic [9:0]  bist_fail_q;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n_q) begin
       st_valid_q <= 1'b0;
       st_pass_q <= '0;
       st_conv_q <= 1'b0;

@@ -95,6 +95,21 @@ module crd_engine_sequencer
   logic [4:0]  phase_q;
   logic [4:0]  pass_q;
   logic [4:0]  read_count_q;
+  logic [4:0]  phase_next;
+  logic [4:0]  pass_next;
+  logic [4:0]  read_count_next;
+  logic        readout_next;
+  logic        add_valid_next;
+  logic        add_readout_q;
+  logic [4:0]  add_column_q;
+  logic        add_first_pass_q;
+  logic [1:0]  add_sign_macro_q;
+  logic        flip_enable_q;
+  logic [4:0]  sub_column_q;
+  logic [1:0]  sub_sign_macro_q;
+  logic [4:0]  update_column_q;
+  logic        update_first_q;
+  logic        update_last_q;
   logic        decode_read_q;
   logic        add_valid_q;
   logic        rotate_valid_q;
@@ -157,6 +172,27 @@ module crd_engine_sequencer
       state_next = STOP;
   end
 
+  always_comb begin
+    phase_next = phase_q;
+    pass_next = pass_q;
+    if (state_next == STOP && state_q != STOP) begin
+      phase_next = 5'd1;
+      pass_next = '0;
+    end else if (state_next == IDLE) begin
+      phase_next = '0;
+      pass_next = '0;
+    end else if (state_q == IDLE) begin
+      phase_next = 5'd1;
+    end else if (state_q == RUN) begin
+      phase_next = (phase_q == 5'(LAST_PHASE)) ? 5'd0 : phase_q + 5'd1;
+      if (phase_q == 5'(LAST_PHASE))
+        pass_next = pass_q + 5'd1;
+    end else if (state_q == HALT || state_q == STOP) begin
+      if (phase_q != HALT_PARK)
+        phase_next = phase_q + 5'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
@@ -164,44 +200,40 @@ module crd_engine_sequencer
       pass_q <= '0;
     end else begin
       state_q <= state_next;
-      if (state_next == STOP && state_q != STOP) begin
-        phase_q <= 5'd1;
-        pass_q <= '0;
-      end else if (state_next == IDLE) begin
-        phase_q <= '0;
-        pass_q <= '0;
-      end else if (state_q == IDLE) begin
-        phase_q <= 5'd1;
-      end else if (state_q == RUN) begin
-        phase_q <= (phase_q == 5'(LAST_PHASE)) ? 5'd0 : phase_q + 5'd1;
-        if (phase_q == 5'(LAST_PHASE))
-          pass_q <= pass_q + 5'd1;
-      end else if (state_q == HALT || state_q == STOP) begin
-        if (phase_q != HALT_PARK)
-          phase_q <= phase_q + 5'd1;
-      end
+      phase_q <= phase_next;
+      pass_q <= pass_next;
     end
   end
 
   // readout count: 0 in the cycle of the grant, word j read at count j + 1
-  always_ff @(posedge clk) begin
-    if (!rst_n || stop || bist_mode)
-      read_count_q <= '0;
+  always_comb begin
+    if (stop || bist_mode)
+      read_count_next = '0;
     else if (readout_start)
-      read_count_q <= 5'd1;
+      read_count_next = 5'd1;
     else if (read_count_q != 5'd0)
-      read_count_q <= (read_count_q == READOUT_LAST_WORD) ? 5'd0 : read_count_q + 5'd1;
+      read_count_next = (read_count_q == READOUT_LAST_WORD) ? 5'd0 : read_count_q + 5'd1;
+    else
+      read_count_next = read_count_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_count_q <= '0;
+    else
+      read_count_q <= read_count_next;
   end
 
   assign readout_read = readout_start || (read_count_q >= 5'd1 && read_count_q <= 5'(COLUMNS - 1));
   assign readout_column = readout_start ? 5'd0 : read_count_q;
-  assign add_readout = (read_count_q >= 5'd2) && (read_count_q <= 5'(COLUMNS + 1));
   assign readout_first = (read_count_q == 5'd2);
   assign word_valid = (read_count_q >= 5'(READOUT_OFFSET - 1)) && (read_count_q <= READOUT_LAST_WORD);
   assign word_index = read_count_q - 5'(READOUT_OFFSET - 1);
 
   // decode reads and the lane pipeline tokens
   assign decode_read = (start || (state_q == RUN && phase_q <= 5'(COLUMNS - 1))) && !halting && !stop;
+
+  assign add_valid_next = decode_read_q && !halting && !stop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -212,25 +244,65 @@ module crd_engine_sequencer
       update_valid_q <= 1'b0;
     end else begin
       decode_read_q <= decode_read;
-      add_valid_q <= decode_read_q && !halting && !stop;
+      add_valid_q <= add_valid_next;
       rotate_valid_q <= add_valid_q && !stop;
       sub_valid_q <= rotate_valid_q && !stop;
       update_valid_q <= sub_valid_q && !stop;
     end
   end
 
-  // stage columns
-  assign add_column = add_readout ? read_count_q - 5'd2 : phase_q - 5'd2;
-  assign add_first_pass = (pass_q == 5'd0) && !add_readout;
-  assign add_sign_macro = 2'((read_count_q - 5'd2) % 5'd3);
-  assign flip_enable = add_valid_q && (pass_q == 5'd0);
-  assign sub_column = wrap_column(phase_q, 4);
-  assign sub_sign_macro = 2'(sub_column % 5'd3);
+  // add stage controls
+  // We decode these from the next counter values so that the 64 lanes see them
+  // straight from flops. Their reset values are the decode of the cleared counters,
+  // set at the flop to keep the reset off the decode.
+  assign readout_next = (read_count_next >= 5'd2) && (read_count_next <= 5'(COLUMNS + 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      add_readout_q <= 1'b0;
+      add_column_q <= 5'd0 - 5'd2;
+      add_first_pass_q <= 1'b1;
+      add_sign_macro_q <= 2'((5'd0 - 5'd2) % 5'd3);
+      flip_enable_q <= 1'b0;
+    end else begin
+      add_readout_q <= readout_next;
+      add_column_q <= readout_next ? read_count_next - 5'd2 : phase_next - 5'd2;
+      add_first_pass_q <= (pass_next == 5'd0) && !readout_next;
+      add_sign_macro_q <= 2'((read_count_next - 5'd2) % 5'd3);
+      flip_enable_q <= add_valid_next && (pass_next == 5'd0);
+    end
+  end
+
+  assign add_readout = add_readout_q;
+  assign add_column = add_column_q;
+  assign add_first_pass = add_first_pass_q;
+  assign add_sign_macro = add_sign_macro_q;
+  assign flip_enable = flip_enable_q;
+
+  // subtract and update stage columns, decoded from the next phase in the same way
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sub_column_q <= wrap_column(5'd0, 4);
+      sub_sign_macro_q <= 2'(wrap_column(5'd0, 4) % 5'd3);
+      update_column_q <= wrap_column(5'd0, 5);
+      update_first_q <= (wrap_column(5'd0, 5) == 5'd0);
+      update_last_q <= (wrap_column(5'd0, 5) == 5'(COLUMNS - 1));
+    end else begin
+      sub_column_q <= wrap_column(phase_next, 4);
+      sub_sign_macro_q <= 2'(wrap_column(phase_next, 4) % 5'd3);
+      update_column_q <= wrap_column(phase_next, 5);
+      update_first_q <= (wrap_column(phase_next, 5) == 5'd0);
+      update_last_q <= (wrap_column(phase_next, 5) == 5'(COLUMNS - 1));
+    end
+  end
+
+  assign sub_column = sub_column_q;
+  assign sub_sign_macro = sub_sign_macro_q;
   assign sub_valid = sub_valid_q && !stop;
-  assign update_column = wrap_column(phase_q, 5);
+  assign update_column = update_column_q;
   assign update_valid = update_valid_q;
-  assign update_first = (update_column == 5'd0);
-  assign update_last = (update_column == 5'(COLUMNS - 1));
+  assign update_first = update_first_q;
+  assign update_last = update_last_q;
 
   // rotation amounts for the next cycle's rotate stage
   always_ff @(posedge clk) begin

@@ -64,14 +64,19 @@ module crd_lane
   endfunction
 
   // phase 2
+  logic [5:0]         finished_min1;
+  logic [5:0]         finished_min2;
   logic [5:0]         new_magnitude;
   logic               new_negative;
   logic signed [7:0]  add_message;
   logic signed [7:0]  add_sum;
   logic [6:0]         add_result;
 
+  // limit both minima before the column match
+  assign finished_min1 = limit_message(finished_q[5:0]);
+  assign finished_min2 = limit_message(finished_q[11:6]);
   assign new_magnitude = add_first_pass ? 6'd0
-    : limit_message((add_column == finished_q[16:12]) ? finished_q[11:6] : finished_q[5:0]);
+    : ((add_column == finished_q[16:12]) ? finished_min2 : finished_min1);
   assign new_negative = finished_q[17] ^ (add_readout ? add_memory_sign : llr_read[6]);
   assign add_message = $signed({2'b00, new_magnitude} ^ {8{new_negative}});
   assign add_sum = $signed({llr_read[6], llr_read}) + add_message + $signed({7'd0, new_negative});
@@ -92,12 +97,16 @@ module crd_lane
   assign posterior = posterior_q;
 
   // phase 1
+  logic [5:0]         old_min1;
+  logic [5:0]         old_min2;
   logic [5:0]         old_magnitude;
   logic               old_negative;
   logic signed [7:0]  sub_message;
   logic signed [7:0]  sub_difference;
 
-  assign old_magnitude = limit_message((sub_column == old_q[16:12]) ? old_q[11:6] : old_q[5:0]);
+  assign old_min1 = limit_message(old_q[5:0]);
+  assign old_min2 = limit_message(old_q[11:6]);
+  assign old_magnitude = (sub_column == old_q[16:12]) ? old_min2 : old_min1;
   assign old_negative = old_q[17] ^ sub_old_sign;
   assign sub_message = $signed({2'b00, old_magnitude} ^ {8{!old_negative}});
   assign sub_difference = $signed({rotated_q[6], rotated_q}) + sub_message + $signed({7'd0, !old_negative});
