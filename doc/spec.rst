@@ -1,6 +1,6 @@
-===================================
+======================================
 Chase re-decoder: design specification
-===================================
+======================================
 
 The Chase re-decoder (``crd_top``) takes the frames that the main LDPC decoder of
 an 800G coherent DSP gives up on and tries eight variants of each at once. The top
@@ -538,7 +538,8 @@ The synchronized reset then stays asserted for 16 more core cycles after the
 synchronizer releases it (20 cycles after the input rises), so that the fabric
 side sees the core-in-reset flag. Every core flop uses
 a synchronous reset, and the engines take the synchronized reset through the spine
-registers. The minimum length of ``core_rst_n`` is 4 core cycles with
+registers and register it once more beside their pin, like every other engine
+input. The minimum length of ``core_rst_n`` is 4 core cycles with
 ``core_clk`` running.
 
 ``ahb_hresetn`` is deasserted synchronously to ``ahb_hclk``, as AMBA requires, and

@@ -4,16 +4,19 @@ Runs
 
 One row for each run that decided something. WNS and TNS are setup at the slow
 corner (5% OCV, 3% uncertainty, ideal clocks before the tree); hold is the worst
-hold slack at the same corner. Overflow is the placer's final density overflow.
-DRC counts are for routed layouts only.
+hold slack at the same corner. Overflow is the global placer's final density
+overflow. Area is OpenROAD's design area, macros included. DRC counts apply to
+routed layouts only.
 
-============== ============ ============ =========== ========= ========== ====== ============== =====================================
-run            stage        WNS (ps)     TNS (ns)    hold (ps) overflow   DRC    area (um2)     record
-============== ============ ============ =========== ========= ========== ====== ============== =====================================
-bench-top-1    RTL bench    n/a          n/a         n/a       n/a        n/a    n/a            ``bench-top-1.rst``
-mutants-top-1  RTL mutants  n/a          n/a         n/a       n/a        n/a    n/a            ``mutants-top-1.rst``
-engine-place-1 placed       -101         -45.2       +19       0.10       n/r    8,737 (cells)  ``engine-place-1.rst``
-top-place-1    placed       not valid    not valid   n/a       n/r        n/r    121,462        ``top-place-1.rst``
-============== ============ ============ =========== ========= ========== ====== ============== =====================================
+================ ============ ========== ========= ========= ======== ===== ========= ==========================
+run              stage        WNS (ps)   TNS (ns)  hold (ps) overflow DRC   area um2  record
+================ ============ ========== ========= ========= ======== ===== ========= ==========================
+bench-top-1      RTL bench    n/a        n/a       n/a       n/a      n/a   n/a       ``bench-top-1.rst``
+mutants-top-1    RTL mutants  n/a        n/a       n/a       n/a      n/a   n/a       ``mutants-top-1.rst``
+mutants-engine-1 RTL mutants  n/a        n/a       n/a       n/a      n/a   n/a       ``mutants-engine-1.rst``
+engine-place-1   placed       -101       -45.2     +19.0     0.10     n/a   8,737     ``engine-place-1.rst``
+engine-place-2   placed       0          0.0       +18.7     n/r      n/a   8,468     ``engine-place-2.rst``
+top-place-1      placed       not valid  not valid n/a       n/r      n/a   121,462   ``top-place-1.rst``
+================ ============ ========== ========= ========= ======== ===== ========= ==========================
 
-n/r: not reported by that run. n/a: does not apply.
+n/r: not recorded for that run. n/a: does not apply.

@@ -33,9 +33,9 @@ checks that need them have not been run. Figures below come from commit
 | mutants caught, all / control (crd_top) | 85% / 70% | 80% / 85% | `mutants-top-1` |
 | engine cells | about 22,000 (limit 44,000 x 1.5) | 35,800 logic cells, 42,183 with buffers | `engine-place-1` |
 | top cells, own logic | about 15,000 (limit 30,000 x 1.5) | 23,006 | `top-place-1` |
-| engine flops | 7,000 | 6,831 | `engine-place-1` |
+| engine flops | 7,000 | 6,856 | `engine-place-2` |
 | top flops | 6,000 | 6,076 | `top-place-1` |
-| engine placed WNS, slow corner, 5% OCV, 3% uncertainty | -47 ps | -101 ps | `engine-place-1` |
+| engine placed WNS, slow corner, 5% OCV, 3% uncertainty | -47 ps | 0 ps (worst slack +19.85 ps) | `engine-place-2` |
 | engine utilization outside the macros | 54% at start | 53.6% at floorplan, 58.0% placed | `engine-place-1` |
 | scan chains in an engine | 8, at most 1,000 flops | 8 of 853 to 854 flops (top segments not stitched) | `engine-place-1` |
 | top timed flat with the placed engines | -47 ps | not measured | open |
