@@ -313,6 +313,229 @@ def saturate_set(pool, picker):
     return cases
 
 
+# winners from every pattern
+
+# Early wins decide on the snapshot's records, and passes 4 to 12 on the engines' own.
+PATTERN_WINS = ([(p, p % 4) for p in range(model.PATTERNS)]
+                + [(p, 4 * (1 + p // 4) + (p + 2) % 4) for p in range(model.PATTERNS)] + [(5, 12)])
+
+
+def kept_record_needed(snapshot, result):
+    """True when the winner's readout changes with any other record of its engine in place of the kept one.
+
+    We replay the winner's passes from its posteriors: Q = sat(P' - R_old) in the alignment of the
+    layer started, and the record formed from Q becomes that layer's old record four passes on.
+    """
+    n = result.passes_used
+    _, history = winner_posteriors(snapshot, result)
+    rows = [model.ALIGN[layer].transpose(1, 0) for layer in range(model.LAYERS)]
+    old = list(snapshot.records)
+    for m in range(n):
+        layer = m % model.LAYERS
+        old[layer] = model.form_record(model.saturate(history[m][rows[layer]] - old[layer].messages()))
+
+    layer = n % model.LAYERS
+    q = model.saturate(history[n][rows[layer]] - old[layer].messages())
+    readout = (q + old[layer].messages()) < 0
+    if not np.array_equal(readout, history[n][rows[layer]] < 0):
+        raise AssertionError("replayed readout differs from the posterior")
+    others = [old[k] for k in range(model.LAYERS) if k != layer] + [model.form_record(q)]
+    return all((((q + record.messages()) < 0) != readout).any() for record in others)
+
+
+def relabel(candidate, pattern, strict):
+    """Case in which pattern wins where the candidate's single winner did, or None.
+
+    We invert the snapshot decision of ranked bit rb for each bit b of winner XOR pattern. The
+    magnitudes and the syndrome beat stay, so the ranking stays, and every engine starts where the
+    engine with its pattern XOR that difference started before.
+    """
+    result = candidate.result
+    difference = result.winner ^ pattern
+    snapshot = copy.deepcopy(candidate.snapshot)
+    for b, bit in enumerate(result.ranked):
+        if difference >> b & 1:
+            if snapshot.llr[bit] == 0:
+                return None
+            snapshot.llr[bit] = -max(int(snapshot.llr[bit]), -model.LLR_MAX)
+    case = decoded(snapshot, model.MAX_CAP,
+                   f"{candidate.origin}, ranked decisions inverted to move the win from pattern {result.winner}")
+    if (case.result.winner, case.result.passes_used, case.result.mask) != (pattern, result.passes_used, 1 << pattern):
+        return None
+    if case.result.ranked != result.ranked or not np.array_equal(case.result.bits, result.bits):
+        raise AssertionError(f"relabelled frame decodes differently ({candidate.origin})")
+    if strict and not kept_record_needed(case.snapshot, case.result):
+        return None
+    return case
+
+
+def pattern_win(pool, picker, pattern, n, strict):
+    """Case won by pattern in pass n, from the pool as it is or relabelled, or None."""
+    for k, candidate in enumerate(pool):
+        if (k not in picker.used and converged_at(candidate, n) and candidate.result.winner == pattern
+                and (not strict or kept_record_needed(candidate.snapshot, candidate.result))):
+            picker.used.add(k)
+            return decoded(candidate.snapshot, model.MAX_CAP, candidate.origin)
+    for k, candidate in enumerate(pool):
+        if k in picker.used or not converged_at(candidate, n) or bin(candidate.result.mask).count("1") != 1:
+            continue
+        case = relabel(candidate, pattern, strict)
+        if case is not None:
+            picker.used.add(k)
+            return case
+    return None
+
+
+def patterns_set(pool, picker):
+    """A frame that pattern wins in pass n for each pair.
+
+    Where the pool allows, the frame's readout depends on the kept old record, so a readout that
+    adds another record of the engine shows in the result.
+    """
+    cases = []
+    for pattern, n in PATTERN_WINS:
+        case = pattern_win(pool, picker, pattern, n, True) or pattern_win(pool, picker, pattern, n, False)
+        if case is None:
+            raise NotFound(f"no frame for pattern {pattern} winning in pass {n}")
+        cases.append(case)
+    return cases
+
+
+# ranking snapshots built directly
+
+RANKING_SETTING = 4000
+RANKING_CAP = 1
+BACKGROUND_CHECKS = 24
+RANKING_WINDOWS = ([(16, start) for start in range(0, 64, 16)] + [(8, start) for start in range(0, 64, 8)]
+                   + [(4, start) for start in (0, 12, 28, 32, 44, 60)])
+
+
+def bit_at(column, lane):
+    return model.LANES * column + lane
+
+
+def rows_of(bit):
+    """Syndrome bits of the four check rows of bit, layer 0 first."""
+    return [model.LANES * layer + row_of(layer, bit)[1] for layer in range(model.LAYERS)]
+
+
+def random_records(rng):
+    records = []
+    for _ in range(model.LAYERS):
+        min1 = rng.integers(0, 64, size=model.LANES)
+        min2 = min1 + rng.integers(0, 64 - min1)
+        sign = rng.integers(0, 2, size=(model.LANES, model.COLUMNS)).astype(np.uint8)
+        records.append(model.Records(min1.astype(np.int16), min2.astype(np.int16),
+                                     rng.integers(0, model.COLUMNS, size=model.LANES).astype(np.int16),
+                                     np.bitwise_xor.reduce(sign, axis=-1), sign))
+    return records
+
+
+def ranking_snapshot(rng, marked, note):
+    """Random snapshot whose least reliable bits are the marked ones.
+
+    marked maps a bit to (unsatisfied checks, LLR code). Every other bit gets a key above all marked
+    keys, so the model's ranking must be the three smallest marked keys, ties to the lower bit.
+    """
+    for _ in range(100):
+        syndrome_bits = np.zeros(model.CHECKS, np.uint8)
+        wanted = {}
+        clash = False
+        for bit, (unsatisfied, _) in marked.items():
+            rows = rows_of(bit)
+            chosen = set(rng.permutation(rows)[:unsatisfied].tolist())
+            for row in rows:
+                if wanted.setdefault(row, row in chosen) != (row in chosen):
+                    clash = True
+        if clash:
+            raise AssertionError(f"marked bits of '{note}' share a check row with different states")
+        free = [row for row in range(model.CHECKS) if row not in wanted]
+        syndrome_bits[rng.choice(free, size=BACKGROUND_CHECKS, replace=False)] = 1
+        for row, state in wanted.items():
+            syndrome_bits[row] = int(state)
+
+        llr = rng.integers(-63, 64, size=model.FRAME_BITS).astype(np.int64)
+        llr[rng.integers(0, model.FRAME_BITS, size=8)] = -64
+        unsatisfied = np.zeros(model.FRAME_BITS, np.int64)
+        for layer in range(model.LAYERS):
+            unsatisfied += np.tile(syndrome_bits[64 * layer: 64 * (layer + 1)], model.COLUMNS)[model.UNALIGN[layer]]
+        keys = {}
+        for bit, (count, code) in marked.items():
+            if unsatisfied[bit] != count:
+                raise AssertionError(f"bit {bit} of '{note}' has {unsatisfied[bit]} unsatisfied checks")
+            llr[bit] = code
+            keys[bit] = (model.LAYERS - count) * 64 + min(abs(code), model.LLR_MAX)
+        highest = max(keys.values())
+        others = np.setdiff1d(np.arange(model.FRAME_BITS), list(marked))
+        key = (model.LAYERS - unsatisfied) * 64 + np.abs(model.read_llr(llr))
+        low = others[key[others] <= highest]
+        llr[low] = np.where(llr[low] < 0, -model.LLR_MAX, model.LLR_MAX)
+        key = (model.LAYERS - unsatisfied) * 64 + np.abs(model.read_llr(llr))
+        if (key[others] <= highest).any():
+            continue
+
+        snapshot = model.Snapshot(syndrome_bits, llr, random_records(rng))
+        expected = sorted(keys, key=lambda b: (keys[b], b))[:model.RANKED]
+        case = decoded(snapshot, RANKING_CAP, note)
+        if list(case.result.ranked) != expected:
+            raise AssertionError(f"'{note}' ranks {list(case.result.ranked)}, expected {expected}")
+        return case
+    raise RuntimeError(f"no background found for '{note}'")
+
+
+def certain(*lanes_and_codes):
+    """Marked bits with all four checks unsatisfied, so the key is the magnitude."""
+    return {bit_at(c, i): (model.LAYERS, code) for c, i, code in lanes_and_codes}
+
+
+def ranking_set():
+    rng = np.random.default_rng([SEED, RANKING_SETTING])
+    directed = [
+        ("three in a late high half, below every earlier bit",
+         certain((14, 40, 3), (14, 45, -5), (14, 57, 9), (2, 5, 20), (2, 36, -21), (9, 12, 22), (16, 3, 30))),
+        ("three in the last low half, below every earlier bit",
+         certain((19, 1, -1), (19, 2, 2), (19, 30, 3), (0, 0, 10), (18, 50, 11), (18, 63, -12))),
+        ("three in a middle high half, later beats tie with them",
+         certain((7, 33, 4), (7, 34, -4), (7, 35, 4), (12, 2, 4), (12, 40, -4), (19, 63, 4))),
+        ("three spread over three beats",
+         certain((3, 20, 7), (11, 50, -5), (17, 8, 6), (5, 9, 8), (13, 60, 8))),
+        ("lanes 31 and 32 of one beat and of another",
+         certain((10, 31, 2), (10, 32, -1), (5, 32, 3), (5, 31, 4))),
+        ("lanes 0 and 63",
+         certain((0, 0, 5), (19, 63, 4), (8, 63, -6), (9, 0, 6))),
+        ("equal keys across halves and beats",
+         certain((4, 40, 10), (4, 7, -10), (12, 31, 10), (12, 32, 10), (18, 0, -10))),
+        ("equal keys with the kept three",
+         certain((1, 50, 12), (1, 51, 12), (6, 2, -12), (6, 3, 12), (15, 33, 12))),
+        ("-64 ties with 63 and -63",
+         certain((2, 9, -64), (2, 8, 63), (1, 60, -63), (11, 33, -64))),
+        ("three unsatisfied checks against four",
+         {bit_at(5, 10): (4, 63), bit_at(5, 11): (3, 0), bit_at(13, 44): (4, -62), bit_at(16, 3): (3, 1)}),
+    ]
+    cases = [ranking_snapshot(rng, marked, note) for note, marked in directed]
+
+    # one key over the whole frame
+    syndrome_bits = np.zeros(model.CHECKS, np.uint8)
+    llr = np.where(rng.integers(0, 2, size=model.FRAME_BITS) == 1, -20, 20).astype(np.int64)
+    cases.append(decoded(model.Snapshot(syndrome_bits, llr, random_records(rng)), RANKING_CAP, "one key everywhere"))
+
+    # three in a window of 16, 8 or 4 lanes, with three more in the same half just above them
+    for k, (width, start) in enumerate(RANKING_WINDOWS):
+        column = int(rng.integers(0, model.COLUMNS))
+        half = start - start % 32
+        lanes = rng.choice(np.arange(start, start + width), size=3, replace=False)
+        rest = rng.choice(np.setdiff1d(np.arange(half, half + 32), lanes), size=3, replace=False)
+        codes = rng.integers(0, 8, size=3) if k % 2 else np.array([int(rng.integers(0, 8))] * 3)
+        marked = [(column, int(i), int(c)) for i, c in zip(lanes, codes)]
+        marked += [(column, int(i), int(codes.max()) + 1 + int(rng.integers(0, 3))) for i in rest]
+        for _ in range(3):
+            other = (column + int(rng.integers(1, model.COLUMNS))) % model.COLUMNS
+            marked.append((other, int(rng.integers(0, model.LANES)), int(codes.max()) + int(rng.integers(1, 4))))
+        note = f"three in lanes {start} to {start + width - 1} of column {column}"
+        cases.append(ranking_snapshot(rng, certain(*marked), note))
+    return cases
+
+
 # files
 
 def write_set(directory, name, cap, cases):
@@ -346,6 +569,7 @@ def pool_sets(pool):
         ("cap2", 2, cap_set(picker, 2)),
         ("cap3", 3, cap_set(picker, 3)),
         ("saturate", 4, saturate_set(pool, picker)),
+        ("patterns", 4, patterns_set(pool, picker)),
     ]
 
 
@@ -362,7 +586,7 @@ def build():
         except NotFound as missing:
             reason = missing
             continue
-        sets += [("workload", 4, workload_set()), ("clean", 4, clean_set())]
+        sets += [("workload", 4, workload_set()), ("clean", 4, clean_set()), ("ranking", RANKING_CAP, ranking_set())]
         return pool, sets
     raise RuntimeError(f"search gave up after {MAX_BATCHES} batches: {reason}")
 

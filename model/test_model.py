@@ -18,7 +18,7 @@ import crd_model as model
 import shift_search
 
 CASES = model.REPOSITORY / "tests" / "cases"
-SET_NAMES = ["converge", "ties", "never", "cap1", "cap2", "cap3", "saturate", "workload", "clean"]
+SET_NAMES = ["converge", "ties", "never", "cap1", "cap2", "cap3", "saturate", "patterns", "workload", "clean", "ranking"]
 
 
 def bit_of(layer, row, column):
@@ -329,6 +329,25 @@ def test_case_sets_cover_their_purpose():
     snapshots = model.read_snapshots(CASES / "saturate.snap.hex")
     assert any((s.llr == -64).any() for s in snapshots)
     assert any(((r.min1 == 63) & (r.min2 == 63)).any() for s in snapshots for r in s.records)
+
+    # every pattern wins, before and after the snapshot's records are used up
+    cap, patterns = frames("patterns")
+    wins = {(w, p) for w, p, c in patterns if c}
+    assert cap == 4 and all(c for _, _, c in patterns)
+    assert all(any(p < 4 for w, p in wins if w == k) and any(4 <= p <= 12 for w, p in wins if w == k) for k in range(8))
+    assert {p for _, p in wins} >= set(range(13))
+
+    # ranked bits in one half beat, over three beats, at the half boundary and the ends of a beat
+    cap, _ = frames("ranking")
+    status = model.read_hex(CASES / "ranking.res.hex", 32)[::11]
+    ranked = [[s >> shift & 0x7FF for shift in (32, 48, 64)] for s in status]
+    halves = [{bit // 32 for bit in bits} for bits in ranked]
+    lanes = [{bit % 64 for bit in bits} for bits in ranked]
+    assert cap == 1
+    assert any(len(h) == 1 and min(h) > 1 for h in halves)
+    assert any(len({bit // 64 for bit in bits}) == 3 for bits in ranked)
+    assert any({31, 32} <= found for found in lanes) and any({0, 63} <= found for found in lanes)
+    assert any(bits != sorted(bits) for bits in ranked)
 
 
 def test_generator_reproduces_case_files(tmp_path):

@@ -15,6 +15,9 @@
 //   fabric reset after odd and even CONFIG writes            reset_fabric
 //   MBIST_START during a stalled result                      bist
 //   saturated and -64 LLRs (set saturate)                    cases
+//   a win by every pattern, early and late (set patterns)    cases
+//   ranking by halves, boundaries and ties (set ranking)     ahb, at an iteration cap of 1
+//   BIST status held through later traffic                   bist
 //   resets at minimum length, alone and together             reset_min
 module crd_tb;
 
@@ -1325,15 +1328,17 @@ module crd_tb;
     check_counters("workload");
   endtask
 
-  // Model cases with convergence in every pass, ties, no convergence and saturated LLRs
+  // Model cases with convergence in every pass, ties, no convergence, saturated LLRs and every winner
   task automatic test_cases();
-    string names [4];
+    string names [5];
     int ties;
     int minus64;
+    bit [7:0] early_wins;
+    bit [7:0] late_wins;
     logic [127:0] status;
 
     /*verilator unroll_disable*/
-    names = '{"converge", "ties", "never", "saturate"};
+    names = '{"converge", "ties", "never", "saturate", "patterns"};
     foreach (names[i]) if (!set_count.exists(names[i])) return;
 
     for (int pass = 0; pass <= 16; pass++) void'(find_frame("converge", pass, pass, 1'b1));
@@ -1355,6 +1360,16 @@ module crd_tb;
       end
     end
     if (minus64 == 0) report_error("set saturate has no LLR of -64");
+    early_wins = '0;
+    late_wins = '0;
+    for (int i = 0; i < set_count["patterns"]; i++) begin
+      status = result_store[set_frame("patterns", i) * RESULT_BEATS];
+      if (status[0] && status[8:4] < 4) early_wins[status[3:1]] = 1'b1;
+      if (status[0] && status[8:4] >= 4 && status[8:4] <= 12) late_wins[status[3:1]] = 1'b1;
+    end
+    if (early_wins != 8'hFF || late_wins != 8'hFF) begin
+      report_error($sformatf("set patterns: winners %b in passes 0 to 3 and %b in passes 4 to 12, every pattern expected in both", early_wins, late_wins));
+    end
 
     snap_gap_percent = 0;
     ready_stall_percent = 0;
@@ -1583,6 +1598,13 @@ module crd_tb;
       write_config(cap);
       for (int i = 0; i < set_count[name]; i++) void'(queue_frame(set_frame(name, i), FRAME_GOOD, SNAP_BEATS, 1'b1));
       wait_link_idle(set_count[name] * 800 + 1000);
+
+      // Ranking cases are short at a cap of 1, and their status beats carry r0 to r2
+      if (cap == 1 && set_count.exists("ranking")) begin
+        if (set_cap["ranking"] != 1) report_error($sformatf("set ranking was made at cap %0d", set_cap["ranking"]));
+        for (int i = 0; i < set_count["ranking"]; i++) void'(queue_frame(set_frame("ranking", i), FRAME_GOOD, SNAP_BEATS, 1'b1));
+        wait_link_idle(set_count["ranking"] * 400 + 1000);
+      end
     end
     if (set_count.exists("cap1") && set_count.exists("converge")) begin
       // 0 acts as 1, and 5 to 7 as 4
@@ -1824,6 +1846,10 @@ module crd_tb;
     end
     check_counters("after BIST in mid-traffic");
     ahb_expect_read(ADDR_STATUS, 32'h1, "STATUS after the interrupted snapshot");
+
+    // The status holds through the frame decoded after the run
+    bist_read_status(status);
+    if (status[1:0] !== 2'b11 || status[81:2] !== '0) report_error($sformatf("MBIST_STATUS %h after a clean frame, expected done and pass", status));
 
     // A core reset clears done
     core_reset_pulse(20);
@@ -2179,7 +2205,7 @@ module crd_tb;
   initial begin
     wait (test_started);
     if (test_name == "ahb") begin
-      watchdog_ns = 20000.0;
+      watchdog_ns = 25000.0;
       test_ahb();
       test_finished = 1'b1;
     end
@@ -2288,8 +2314,8 @@ module crd_tb;
     // Test data
     case (test_name)
       "workload": set_names = '{"workload"};
-      "cases": set_names = '{"converge", "ties", "never", "saturate"};
-      "ahb": set_names = '{"converge", "cap1", "cap2", "cap3"};
+      "cases": set_names = '{"converge", "ties", "never", "saturate", "patterns"};
+      "ahb": set_names = '{"converge", "cap1", "cap2", "cap3", "ranking"};
       "reset_core", "reset_fabric": set_names = '{"converge", "cap1"};
       "tap": set_names = '{};
       default: set_names = '{"converge"};

@@ -35,7 +35,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 set north_y [expr {$die_height - $core_margin - $engine_height}]
 set south_y $core_margin
 foreach inst $engines {
-  regexp {\[(\d+)\\?\]} [$inst getName] -> index
+  regexp {u_engine_(\d+)$} [$inst getName] -> index
   set column [expr {$index % 4}]
   set x [expr {$core_margin + $hub_width + $column * ($engine_width + $engine_channel)}]
   if {$index < 4} {

@@ -13,7 +13,7 @@ TAP for memory BIST and scan setup.
 ![crd_top after placement: west hub, spine and two rows of four engines](doc/images/crd_top_placed.png)
 
 The picture is the top after detailed placement with the eight engine
-abstracts (run `top-place-1` in `runs/`), drawn by `scripts/layout_picture.py`.
+abstracts (runs `top-place-1` and `top-place-2` in `runs/`), drawn by `scripts/layout_picture.py`.
 
 ## Status
 
@@ -30,7 +30,9 @@ checks that need them have not been run. Figures below come from commit
 | result latency from the last snapshot beat | 512 cycles | 464 (470 by stage count) | `bench-top-1` |
 | memory BIST from the TAP | 50,000 cycles | 5,206 mid-traffic, 5,270 idle | `bench-top-1` (RTL, not the final netlist) |
 | bench runs passing (crd_top, crd_engine) | all | 12 of 12 | `bench-top-1`, `bench-engine-1` |
-| mutants caught, all / control (crd_top) | 85% / 70% | 80% / 85% | `mutants-top-1` |
+| mutants caught, all / control (crd_top) | 85% / 70% | 83.3% / 95% | `mutants-top-2` |
+| mutants caught, all / control (crd_engine) | 85% / 70% | 70% / passed | `mutants-engine-1` |
+| coverage of lines / branches (crd_top) | 90% / 90% | 98.9% / 98.5% | `mutants-engine-1` |
 | engine cells | about 22,000 (limit 44,000 x 1.5) | 35,800 logic cells, 42,183 with buffers | `engine-place-1` |
 | top cells, own logic | about 15,000 (limit 30,000 x 1.5) | 23,006 | `top-place-1` |
 | engine flops | 7,000 | 6,856 | `engine-place-2` |
@@ -38,6 +40,7 @@ checks that need them have not been run. Figures below come from commit
 | engine placed WNS, slow corner, 5% OCV, 3% uncertainty | -47 ps | 0 ps (worst slack +19.85 ps) | `engine-place-2` |
 | engine utilization outside the macros | 54% at start | 53.6% at floorplan, 58.0% placed | `engine-place-1` |
 | scan chains in an engine | 8, at most 1,000 flops | 8 of 853 to 854 flops (top segments not stitched) | `engine-place-1` |
+| top placed with the engines' views after their clock tree | -47 ps | 0 ps (worst +6.3 ps), with the TEST_MODE constant set on its flop by hand | `top-place-2` |
 | top timed flat with the placed engines | -47 ps | not measured | open |
 | static IR, SLVT share, routing, DRC, LVS | see limits | not run | open |
 
