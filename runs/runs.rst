@@ -18,7 +18,7 @@ mutants-engine-1 RTL mutants  n/a        n/a       n/a       n/a      n/a   n/a 
 engine-place-1   placed       -101       -45.2     +19.0     0.10     n/a   8,737     ``engine-place-1.rst``
 engine-place-2   placed       0          0.0       +18.7     n/r      n/a   8,468     ``engine-place-2.rst``
 top-place-1      placed       not valid  not valid n/a       n/r      n/a   121,462   ``top-place-1.rst``
-top-place-2      placed       0          0.0       n/r       n/r      n/a   n/r       ``top-place-2.rst``
+top-place-2      placed       0          0.0       +19.4     n/r      n/a   n/r       ``top-place-2.rst``
 ================ ============ ========== ========= ========= ======== ===== ========= ==========================
 
 n/r: not recorded for that run. n/a: does not apply.

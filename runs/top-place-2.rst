@@ -25,7 +25,16 @@ the same database::
     ahb_hclk   u_ahb_slave.hrdata_q[0] slack +910.9 ps
     tap_tck    u_tap.dr_q[34]          slack +8649 ps
 
+The case analysis of each mode was then moved to the flop's pin in the SDC, and
+``signoff run --early`` on the top passed its checks with it (lock, constrained,
+exceptions, sdc). The top was placed again with the new constraints, and the
+flow's own report now reads::
+
+    tns max 0.00
+    wns max 0.00
+    worst slack max 1.67
+    worst slack min 19.36
+
 This is the top timed with the engines' Liberty views, ideal clocks at the top
-and placement parasitics, not flat timing across the hierarchy, which is still
-to be written. The SDC's case analysis on ``TEST_MODE`` must move to the flop pin
-before the flow's own report can be trusted after placement.
+and placement parasitics. Flat timing across the hierarchy is still to be
+written. The README picture comes from this placement.

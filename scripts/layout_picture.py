@@ -19,7 +19,7 @@ config = options.lefdef_config
 config.lef_files = ([os.path.join(kit, "asap7_tech_1x_201209.lef")]
                     + sorted(glob.glob(os.path.join(kit, "asap7sc7p5t_28_*_1x_220121a.lef")))
                     + [os.path.join(kit, "fakeregfile_64x64.lef"), os.path.join(kit, "fakeregfile_128x64.lef")]
-                    + sys.argv[5:])
+                    + [os.path.abspath(path) for path in sys.argv[5:]])
 config.macro_resolution_mode = 1
 config.produce_cell_outlines = True
 

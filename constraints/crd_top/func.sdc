@@ -10,8 +10,9 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk ahb_hclk tap_tck}]
 
 # Scan is off
 set_case_analysis 0 [get_ports scan_en]
-# TEST_MODE is clear; the flow keeps the net test_mode by name for this
-set_case_analysis 0 [get_pins -of_objects [get_nets test_mode] -filter "direction == output"]
+# TEST_MODE is clear. The constant sits on the flop's QN pin (1 when the bit is 0),
+# because placement buffering splits the net test_mode and a constant on its driver misses branches
+set_case_analysis 1 [get_pins u_hub_control.u_tap.test_mode_q*/QN]
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

@@ -16,8 +16,9 @@ set_clock_uncertainty -from [get_clocks ahb_hclk] -to [get_clocks core_clk] -hol
 
 # Scan enable high for the whole shift
 set_case_analysis 1 [get_ports scan_en]
-# TEST_MODE is set from the TAP before shifting; the flow keeps the net test_mode by name for this
-set_case_analysis 1 [get_pins -of_objects [get_nets test_mode] -filter "direction == output"]
+# TEST_MODE is set from the TAP before shifting. The constant sits on the flop's QN pin,
+# because placement buffering splits the net test_mode and a constant on its driver misses branches
+set_case_analysis 0 [get_pins u_hub_control.u_tap.test_mode_q*/QN]
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

@@ -13,7 +13,7 @@ TAP for memory BIST and scan setup.
 ![crd_top after placement: west hub, spine and two rows of four engines](doc/images/crd_top_placed.png)
 
 The picture is the top after detailed placement with the eight engine
-abstracts (runs `top-place-1` and `top-place-2` in `runs/`), drawn by `scripts/layout_picture.py`.
+abstracts (run `top-place-2` in `runs/`), drawn by `scripts/layout_picture.py`.
 
 ## Status
 
@@ -40,7 +40,7 @@ checks that need them have not been run. Figures below come from commit
 | engine placed WNS, slow corner, 5% OCV, 3% uncertainty | -47 ps | 0 ps (worst slack +19.85 ps) | `engine-place-2` |
 | engine utilization outside the macros | 54% at start | 53.6% at floorplan, 58.0% placed | `engine-place-1` |
 | scan chains in an engine | 8, at most 1,000 flops | 8 of 853 to 854 flops (top segments not stitched) | `engine-place-1` |
-| top placed with the engines' views after their clock tree | -47 ps | 0 ps (worst +6.3 ps), with the TEST_MODE constant set on its flop by hand | `top-place-2` |
+| top placed with the engines' views after their clock tree | -47 ps | 0 ps (worst slack +1.67 ps) | `top-place-2` |
 | top timed flat with the placed engines | -47 ps | not measured | open |
 | static IR, SLVT share, routing, DRC, LVS | see limits | not run | open |
 
