@@ -106,7 +106,9 @@ Findings
      - medium
      - Engines of 208 row pairs, macros in two rows of five with 10 um pin channels,
        and an early clock branch for the macros.
-     - first engine placement (runs record ``engine-place``)
+     - engine placements (run records ``engine-place-1`` and ``engine-place-2``:
+       utilization, timing); overflow at global route and hold buffers after the tree
+       not yet run
    * - R12
      - A 14 um spine holds about 380 tracks for about 600 east-west nets.
      - medium

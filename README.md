@@ -21,8 +21,8 @@ This release has the specification, the reference model, the full RTL, the
 self-checking testbench, constraints for the three modes at both levels, and a
 Tcl flow through detailed placement at both levels. It is **not signed off**:
 the layout stops at placement, so clock trees, routing, GDS and the sign-off
-checks that need them have not been run. Figures below come from commit
-`HEAD` of this release unless a run record names another.
+checks that need them have not been run. Each figure below names the run
+record in `runs/` that made it, and each record names its commit or RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
