@@ -662,4 +662,40 @@ from the first measured drops, keeping the sum at 2.4%.
 Size and floorplan
 ==================
 
-To be completed from the first synthesis.
+The first synthesis (run record ``engine-place-1``) corrected the plan's size
+estimate. Lanes stay at 64, since at 32 lanes a pass takes 43 cycles and 17
+passes miss the 512-cycle bound.
+
+================================ ============ ============== ========
+unit                             plan, cells  synthesis      flops
+================================ ============ ============== ========
+engine lanes (64)                17,600       27,071         5,696
+engine rotators (three)          2,700        6,310          0
+engine syndrome test             1,350        853            257
+engine ports, sequencer, control 2,200        5,614          862
+engine wrappers and collars      (in above)   2,055          50
+engine total, ABC buffers aside  24,650       about 35,800   6,856
+top's own logic                  16,500       23,006         6,076
+================================ ============ ============== ========
+
+A lane is 423 cells for 89 flops. The plan counted 190 gates a lane, but the
+saturating add and subtract, the limit, the index compare and the running
+minimum map to about 330 small ASAP7 cells. Eight engines and the top come to
+about 310,000 cells, against the requirements' estimate of 190,000; both levels
+stay within their locked size limits.
+
+Engine outline
+  The cells take 6,255 um2 after placement and repair. At 54% utilization
+  outside the macros, with the ten macros in two rows of five and 10 um pin
+  channels, the engine needs 120.96 x 120.96 um (224 row pairs of 0.54 um, so the
+  mirrored copies keep the rail pattern). Utilization outside the macros is 53.6%
+  at the floorplan and 58.0% after placement.
+
+Die
+  The hub is 24.03 um wide, the four engine columns are 120.96 um with 7.99 um
+  channels between them, and the spine is 26.46 um, so the die is 534.0 x
+  270.54 um (0.144 mm2), a ratio of 1.97.
+
+Budgets
+  The flop budget (7,000 an engine, 6,000 in the top, 62,000 in all against 64
+  chains of at most 1,000) holds for the engines; the top is 76 over.
