@@ -678,7 +678,8 @@ engine total, ABC buffers aside  24,650       about 35,800   6,856
 top's own logic                  16,500       23,006         6,076
 ================================ ============ ============== ========
 
-A lane is 423 cells for 89 flops. The plan counted 190 gates a lane, but the
+Unit counts come from a synthesis that keeps the hierarchy, and the engine
+total from the flat netlist of ``engine-place-2``. A lane is 423 cells for 89 flops. The plan counted 190 gates a lane, but the
 saturating add and subtract, the limit, the index compare and the running
 minimum map to about 330 small ASAP7 cells. Eight engines and the top come to
 about 310,000 cells, against the requirements' estimate of 190,000; both levels
