@@ -19,5 +19,15 @@ lane's finished record, the spare-slot pointer of the check-memory control, and
 the BIST address register. None has been answered yet; the check stays in
 ``signoff/pending``.
 
+A second run on the final RTL of this release (after ``engine-place-2`` and the
+new case sets) drew a slightly different set and again caught 21 of 30 (70%),
+with the same kinds of survivor. Three of them are not explained by fault-free
+memories: a wrong bit in a write background, a wrong bit in an expected word, and
+a compare enable stuck on should each make BIST report a failure, and the bench
+checks the BIST status. Either the mutated copy is one the BIST run does not
+reach, or the collar's compare is weaker than the unit bench showed. This is the
+first thing to analyse next; until then the collars' fault detection at the top
+level counts as unverified.
+
 Coverage was measured in the same session (``--only coverage`` on crd_top): 98.9%
 of lines and 98.5% of branches.

@@ -19,6 +19,8 @@ specification and the survivors' described behaviour:
 
 The draw moved with the RTL changes of ``engine-place-2``, and the equivalence
 proofs did not finish (Yosys was killed at about 21 GB), so every survivor counts.
+A second run on the final RTL and bench of this release (991 s) gave the same
+score and the same survivors, with the control share at 19 of 20.
 The mutant of the reloaded record and both ranking-merge mutants are now caught.
 
 ========================================================== ================================================
