@@ -20,6 +20,12 @@ if {[file exists flow/$design/scan_chains.tcl]} {
   source flow/lib/scan_chains.tcl
 }
 
+# Tie cells
+# Synthesis leaves one tie cell of each kind for the whole level. One beside each load keeps
+# the constant off the routing grid: in the engine a single TIEHI fed 641 register file pins.
+repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
+repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
+
 # Supplies of the cells that placement added
 global_connect
 

@@ -29,4 +29,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set tap_cell TAPCELL_ASAP7_75t_L
+
+# Clock nets start on M4, leaving M2 and M3 to the cells' pin access
+set clock_min_layer M4
 set port_driver BUFx4_ASAP7_75t_L

@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 pin_access
 global_route -congestion_report_file $build/congestion.rpt -verbose
