@@ -630,7 +630,10 @@ Floorplan and clocking
 The die is a rectangle of about 2:1 with the west hub, a horizontal spine and two
 rows of four engines (north row R0, south row MX, so every engine has its ports on
 the edge facing the spine). The link is on the west edge, the AHB and TAP ports on
-the north edge and the scan ports on the south edge. Engines route on M1 to M6
+the north edge and the scan ports on the south edge. The scan ports of each
+engine column stand under the plain space west of it (the hub for column 0, a
+channel for the others), so that the chains run up the hub and the channels and
+never cross an engine. Engines route on M1 to M6
 with their supply pins on M6, the top's signals go up to M7, and M8 and M9 carry
 power. The figures of the floorplan are derived in the section Size and floorplan
 once the first synthesis has counted the cells.
@@ -785,11 +788,15 @@ Engine outline
   at the floorplan and 58.0% after placement.
 
 Die
-  The hub is 23.976 um wide, the four engine columns are 120.96 um with 8.208 um
-  channels between them, and the spine is 26.46 um, so the die is 534.6 x
-  270.54 um (0.145 mm2), a ratio of 1.98. Every engine starts on a multiple of
+  The hub is 50.76 um wide, the four engine columns are 120.96 um with 8.208 um
+  channels between them, and the spine is 26.46 um, so the die is 561.384 x
+  270.54 um (0.152 mm2), a ratio of 2.08. Every engine starts on a multiple of
   0.432 um, a whole number of sites and of M5 tracks, so its M5 pins land on the
-  top's tracks.
+  top's tracks. With the planned 24 um hub the ranking unit and half the result
+  buffer spread into the first 120 um of the spine, a strip 26 um tall, and their
+  nets overflowed it by about 15,000 edges, spilling over the column 0 engines
+  (run ``top-route-2``). The wider hub holds them, and the same global route had
+  2 overflowed edges.
 
 Budgets
   The flop budget (7,000 an engine, 6,000 in the top, 62,000 in all against 64

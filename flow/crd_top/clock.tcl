@@ -89,8 +89,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # Sinks by branch
-# The engines and the spine registers go to the tap of their column, the link registers to
-# their own branch and everything else on core_clk to the hub branch.
+# The engines and every register east of the hub go to the tap of their column, the link
+# registers to their own branch and the rest of the hub's registers to the hub branch. Sorting
+# by module instead left the hub branch with leaves out along the spine (lockup latches and
+# BIST stages), 440 ps of wire from the hub.
 set clock_net [[$block findBTerm core_clk] getNet]
 set branches {}
 foreach iterm [$clock_net getITerms] {
@@ -100,7 +102,7 @@ foreach iterm [$clock_net getITerms] {
     dict lappend branches tap_[nearest_column $x] $iterm
   } elseif {[dict exists $port_registers $inst]} {
     dict lappend branches port $iterm
-  } elseif {[string match u_spine.* [$inst getName]]} {
+  } elseif {$x > $spine_west} {
     dict lappend branches tap_[nearest_column $x] $iterm
   } else {
     dict lappend branches hub $iterm
@@ -273,6 +275,11 @@ proc delay_input {buffer count name} {
     [$delay findITerm Y] connect $net
   }
   $input connect $net
+
+  # OpenSTA's incremental levelling lost track of the lockup latches after these edits
+  # (STA-2300), so the timing graph is built again.
+  sta::network_changed_non_sdc
+  sta::find_timing
 }
 
 # Sinks of each branch after the tree: the registers at the ends of the built nets

@@ -35,10 +35,13 @@ set fabric [concat [ports_matching ahb_*] [ports_matching tap_*]]
 place_edge_pins $fabric top M5 $core_margin [expr {$core_margin + $hub_width}]
 
 # South edge
-# Chain k runs through engine k / 8, so each column's sixteen chains have their ports under it.
+# Chain k runs through engine k / 8. The ports of a column's sixteen chains stand under the
+# plain space west of that column (the hub for column 0, the channel before it for the rest),
+# so the chains reach the spine up the hub and the channels and never cross an engine.
 set engine_master [[lindex [macros_of crd_engine] 0] getMaster]
 set engine_width [expr {double([$engine_master getWidth]) / $dbu}]
-place_edge_pins scan_en bottom M5 $core_margin [expr {$core_margin + $hub_width}]
+set hub_x1 [expr {$core_margin + $hub_width}]
+place_edge_pins scan_en bottom M5 [expr {$hub_x1 - 4}] $hub_x1
 for {set column 0} {$column < 4} {incr column} {
   set ports {}
   foreach engine [list $column [expr {$column + 4}]] {
@@ -46,8 +49,12 @@ for {set column 0} {$column < 4} {incr column} {
       lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
     }
   }
-  set x0 [expr {$core_margin + $hub_width + $column * ($engine_width + $engine_channel)}]
-  place_edge_pins $ports bottom M5 $x0 [expr {$x0 + $engine_width}]
+  if {$column == 0} {
+    set x0 [expr {$hub_x1 - 4 - $engine_channel}]
+  } else {
+    set x0 [expr {$hub_x1 + $column * $engine_width + ($column - 1) * $engine_channel}]
+  }
+  place_edge_pins $ports bottom M5 [expr {$x0 + 0.5}] [expr {$x0 + $engine_channel - 0.5}]
 }
 
 write_stage pins

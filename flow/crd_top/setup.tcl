@@ -17,7 +17,7 @@ set kept_nets {test_mode}
 # (0.054 um) and of M5 tracks (0.048 um), so that its M5 pins land on the top's tracks; the
 # first layout, on 0.054 um alone, left the router no access to them. The spine is a whole
 # number of row pairs (0.54 um), so that the south row, mirrored, keeps the north's rail pattern.
-set hub_width 23.976
+set hub_width 50.76
 set engine_channel 8.208
 set spine_height 26.46
 set core_margin 1.08
@@ -30,7 +30,8 @@ set min_layer M2
 set routing_adjustment 0.25
 set max_layer M7
 
-# Hold is not repaired at the top for now. With its tree balanced at the slow corner, the paths
-# from the engines miss hold at the fast corner by up to 261 ps (3,852 endpoints), which is for
-# the tree to fix, not for thousands of delay buffers.
+# Hold is not repaired at the top for now. The tree is balanced at the slow corner, and its
+# padding buffers speed up more than the engines' own trees at the fast corner, so 3,010
+# endpoints miss hold there. Repair stopped at its limit of 5,971 buffers (RSZ-0060); the
+# tree is to be balanced at both corners instead.
 set repair_hold 0

@@ -4,8 +4,9 @@ read_db $build/routed.odb
 set ::clock_tree_built 1
 read_constraints
 
-# Fillers only: decap cells added after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers only: decap cells added after routing can break spacing to the wires. Each Vt has
+# its own implant layer, so the gaps beside SLVT cells take SLVT fillers.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
 
