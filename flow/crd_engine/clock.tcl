@@ -1,6 +1,7 @@
 # Engine clock tree
 source flow/lib/setup.tcl
 read_stage placed
+source flow/lib/clock_branches.tcl
 
 set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
@@ -38,37 +39,11 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direc
   }
 }
 set flop_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set candidates {}
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || ![string match clknet* [$net getName]]} {
-    continue
-  }
-  set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-  lassign [$inst getLocation] x y
-  lappend candidates [list $net $arrival $x $y]
-}
+set candidates [ungated_branches]
 
 # First pick: the branch 75 ps ahead of the mean, allowing about 25 ps for the new buffer and
 # its net. The pins are then measured and each buffer moves once to the branch that brings its
 # register file nearest to 50 ps ahead.
-proc best_branch {candidates target pin_x pin_y} {
-  set best ""
-  set best_cost 0
-  foreach candidate $candidates {
-    lassign $candidate net arrival x y
-    set cost [expr {abs($arrival - $target) + 0.5 * (abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-    }
-  }
-  return $best
-}
-
 set buffers {}
 set index 0
 foreach macro $macros {

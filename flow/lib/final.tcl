@@ -1,6 +1,6 @@
 # Fill, supplies and the hand-off files of a routed level
 source flow/lib/setup.tcl
-read_db $build/routed.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_constraints
 
