@@ -4,7 +4,7 @@ Chase re-decoder: design review
 
 The architecture plan was reviewed against the requirements before any design
 work, by working concrete cases through it. Findings R1 to R12 come from that
-review, S1 to S5 from a second reading of the plan, and D1 to D7 from our own
+review, S1 to S5 from a second reading of the plan, and D1 to D9 from our own
 work on the specification, the model, the RTL and the layout. Each row gives the failing
 case, its severity, what the design does about it, and the run or check that
 covers it. Bench runs are named after their ``+test=`` argument in
@@ -115,7 +115,8 @@ Findings
      - A 14 um spine holds about 380 tracks for about 600 east-west nets.
      - medium
      - A 26 um spine.
-     - not yet run: the top's global route
+     - top global route (``top-route-2``): no overflow with the 26.46 um spine once the
+       hub holds the ranking unit and the result buffer (see D9)
    * - S1
      - A snapshot record at magnitude 63 and a posterior of -63 store Q as -63, and readout
        computes -63 + 63 = 0, which decides 0 in a frame flagged as converged.
@@ -205,3 +206,19 @@ Findings
      - Chains reordered after the tree by clock arrival, latest first, and a hold margin
        of 5 ps instead of 12.
      - ``engine-route-1``, ``engine-route-3`` (3,904 hold buffers after the tree)
+   * - D8
+     - The engine's clock stage chose each register file's clock branch by arrival alone,
+       and four of ten landed below a clock gate, so those register files were clocked
+       only while the gate was open. The workload failed on the final netlist.
+     - high
+     - Only branches that reach ``core_clk`` through buffers alone are taken; an ECO stage
+       moves any register file clock buffer found on a gated branch.
+     - sign-off ``equiv`` and ``gatesim`` on the routed engine (``engine-route-4``)
+   * - D9
+     - With a 24 um hub the ranking unit and half the result buffer spread into the first
+       120 um of the spine, and the scan nets from ports under the south engines crossed
+       them: 31,592 overflowed edges at the top's global route.
+     - high
+     - A 50.76 um hub (die 561.384 x 270.54 um) and the scan ports of each column under
+       the plain space west of it.
+     - ``top-route-1``, ``top-route-2`` (2 and then no overflowed edges)

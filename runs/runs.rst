@@ -7,7 +7,9 @@ corner (5% OCV, 3% uncertainty, ideal clocks before the tree); hold is the worst
 hold slack at the same corner. Overflow is the global placer's final density
 overflow up to placement, and the global router's total overflow (after one extra
 round) from the global route on. Area is OpenROAD's design area, macros included. DRC counts apply to
-routed layouts only.
+routed layouts only. For ``engine-route-4`` the timing is sign-off's, with extracted
+parasitics (hold at the fast corner), and the DRC count is the router's; sign-off's
+``drc`` passed on the same layout.
 
 ================ ============ ========== ========= ========= ======== ===== ========= ==========================
 run              stage        WNS (ps)   TNS (ns)  hold (ps) overflow DRC   area um2  record
@@ -30,6 +32,8 @@ engine-route-1   global route 0          0.0       +11.4     5,230    n/a   n/r 
 engine-route-2   global route +4.4       0.0       +4.6      0        n/r   n/r       ``engine-route-2.rst``
 top-route-1      top repair   -190       -24.4     -261      n/a      n/a   n/r       ``top-route-1.rst``
 engine-route-3   global route +5.2       0.0       +4.0      0        n/r   n/r       ``engine-route-3.rst``
+engine-route-4   routed       -64.7      -1.04     -0.9      0        0     n/r       ``engine-route-4.rst``
+top-route-2      global route -66.5      -4.37     -176.6    0        n/a   n/r       ``top-route-2.rst``
 ================ ============ ========== ========= ========= ======== ===== ========= ==========================
 
 n/r: not recorded for that run. n/a: does not apply.

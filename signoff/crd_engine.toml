@@ -65,3 +65,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the engine's clock gates open on scan_en and its reset arrives synchronised from the top, where the test-mode bypass sits, so nothing inside reads test_mode; the port stays in the engine interface that the top drives"

@@ -13,21 +13,27 @@ TAP for memory BIST and scan setup.
 ![crd_top after placement: west hub, spine and two rows of four engines](doc/images/crd_top_placed.png)
 
 The picture is the top after detailed placement with the eight engine
-abstracts (run `top-place-2` in `runs/`), drawn by `scripts/layout_picture.py`.
+abstracts from the routed engine (run `top-route-2` in `runs/`), drawn by
+`scripts/layout_picture.py`: the 50.76 um hub on the west, the spine and two rows
+of four engines.
 
 ## Status
 
 This release has the specification, the reference model, the full RTL, the
 self-checking testbench, constraints for the three modes at both levels, and a
-Tcl flow that takes both levels from synthesis through scan, clock trees and
-global routing into detailed routing and GDS, with the project's own checks
-beside the sign-off command. It is **not signed off**, and no level is routed
-yet: the engine's detailed route had not converged when this release was made
-(7,465 violations after three passes), and the top's global route overflows in
-the hub where it meets the spine. The sign-off command has therefore been run only
-in parts (bench, coverage, mutants, early checks, and crossings and structure on
-the placed top). What is open is listed in `signoff/pending`. Each figure below
-names the run record in `runs/` that made it.
+Tcl flow that takes both levels from synthesis through scan, clock trees,
+routing, an ECO stage and GDS, with the project's own checks beside the sign-off
+command. It is **not signed off**. The engine is routed with no violations from
+the router, and its first full `signoff run` (every mode and corner) passed 19
+checks, among them DRC, LVS, routing, grid, crossings, mutants and coverage. It
+failed equivalence and every gate-level run because four register files were
+clocked below a clock gate (design review D8); the ECO stage now mends that on the
+routed database, and that run is not yet repeated. Setup misses by 64.7 ps at the
+slow corner with extracted parasitics, and slew on 138 pins. The top's global
+route has no overflow on the wider hub; its detailed route, GDS and full sign-off
+run have not finished, and its hold at the fast corner is not repaired. RTL
+freeze is not declared. What is open is listed in `signoff/pending`. Each figure
+below names the run record in `runs/` that made it.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -39,16 +45,19 @@ names the run record in `runs/` that made it.
 | mutants caught, all / control (crd_engine) | 85% / 70% | 93.3% / 90% | `mutants-engine-2` |
 | coverage of lines / branches (crd_top) | 90% / 90% | 98.9% / 98.5% | `mutants-engine-1` |
 | four-state check, control outputs after reset | none unknown | none unknown | `xcheck-1` |
-| engine cells | about 22,000 (limit 44,000 x 1.5) | 35,800 logic cells before the tree; 3,904 and 2,037 hold buffers after the tree and the global route | `engine-place-1`, `engine-route-3` |
+| engine cells | about 22,000 (limit 44,000 x 1.5) | 35,800 logic cells before the tree; 3,904 and 776 hold buffers after the tree and the global route | `engine-place-1`, `engine-route-4` |
 | top cells, own logic | about 15,000 (limit 30,000 x 1.5) | 22,939 after synthesis | `top-route-1` |
 | engine flops | 7,000 | 6,856 | `engine-place-2` |
 | top flops | 6,000 | 6,076 | `top-place-1` |
 | scan chains | 64, at most 1,000 flops, within 10% | 64 of 950 to 951 flops, 65 lockup latches | `scan-1` |
-| engine global route | no overflow | 0 overflowed edges (5,230 on the first floorplan) | `engine-route-3`, `engine-route-1` |
+| engine routing | no overflow, no violations | 0 overflowed edges at global route; 0 violations after 8 passes of detailed routing; sign-off DRC and LVS pass | `engine-route-4` |
 | engine utilization outside the macros | 54% at start | 52.3% at the floorplan | `power-estimate-1` |
 | power at the workload, estimate at placement | (for the grid) | 463 mW at TT, 3.2 W/mm2 | `power-estimate-1` |
 | static IR, top share | 2.0% | 3.15% VDD, 3.63% VSS in OpenROAD at placement | `power-estimate-1` |
 | top link port register skew | 30 ps from the mean | 42 ps spread | `top-clock-1` |
+| engine timing, sign-off, extracted | 0 | setup -64.7 ps (94 endpoints), hold -0.9 ps (one), before the ECO stage | `engine-route-4` |
+| top global route | no overflow | 0 overflowed edges (31,592 with the 24 um hub) | `top-route-2`, `top-route-1` |
+| top timing after global route (flow estimate) | 0 | setup -66.5 ps, hold -176.6 ps at the fast corner, not repaired | `top-route-2` |
 | top flat timing, routed both levels | -47 ps | not measured | open |
 
 Open items are listed in `signoff/pending` with their figures and causes, and
