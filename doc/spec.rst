@@ -651,7 +651,9 @@ pairs (R0 and MY) sharing 10 um channels, and global routing overflowed over the
 middle macros (run ``engine-route-1``).
 
 The macros take their clock from a branch of their own, picked after the tree is
-built so that their clock pins sit about 50 ps ahead of the mean lane flop. In the
+built so that their clock pins sit about 50 ps ahead of the mean lane flop. Only
+branches that reach ``core_clk`` through buffers alone qualify, since the trees
+below the clock gates are switched (design review D8). In the
 first tree the register files landed within 25 ps of the mean instead (283 to
 313 ps against a mean of 309 ps at the slow corner), so their 50 ps hold time is
 met by the hold repair rather than by the early branch.
