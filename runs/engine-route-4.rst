@@ -123,3 +123,32 @@ reason. The setup misses are on the rotator's control from the sequencer, with
 extracted parasitics against the flow's estimate from global routes; the slew
 misses are on buffers that placement inserted. Neither has been repaired on the
 routed database yet.
+
+After the ECO stage
+-------------------
+
+The ECO stage's detailed route took six passes (294, 192, then down to 3 and 0
+violations), about 1 h 45 min on six threads, since each pass covers the whole
+engine. ``signoff run signoff/crd_engine.toml -j 5 --record`` on the result:
+equivalence, the gate-level runs (24 of 25 items, the last being the stale pending
+row), the comparison with the RTL, power and DRC now pass, 20 checks in all.
+Still failing, each in ``signoff/pending``:
+
+::
+
+    fail setup/func/SS: -0.065585 ns (at least 0), u_sequencer.rotate_amount_q[0]$_DFF_P_/QN to g_lane[8].u_lane.rotated_q[3]$_DFF_P_/D; 143 of 14538 endpoints miss, by 1.626 ns in all
+    fail hold/func/FF: -0.012845 ns (at least 0), g_lane[12].u_lane.g_plane[4].old_bit_q$_DFF_P_/QN to g_lane[12].u_lane.g_plane[10].old_bit_q$_DFF_P_/SI; 95 of 14538 endpoints miss
+    fail drop/VSS: 0.929 % (at most 0.4), 6.5 mV at g_llr_memory[6].u_sram.u_macro (100.3, 104.64)
+    fail drop/VDD: 0.95886 % (at most 0.4), 6.71 mV at g_llr_memory[4].u_sram.u_macro (100.3, 67.92)
+    fail slew/func/SS: 136 pins over; worst place3537/A 0.3995 ns (at most 0.32)
+    fail slew/func/TT: 61.992 ps (at most 60), g_lane[33].u_lane.g_plane[1].g_prefetched.prefetch_bit_q$_DFF_P_/CLK
+
+Power at the workload is 84.6 mW (the estimate at placement was 56.6 mW at TT).
+The engine's static drop is 0.96% on VDD and 0.93% on VSS against its share of
+0.4%, worst at the LLR register files, so the split of the 2.4% between the levels
+(R10) has to be set again once the top's drop is measured. The hold misses are new
+after the ECO stage's full reroute, on short scan paths inside the lanes. The
+figures are in ``runs/signoff.csv``.
+
+Not yet done on this layout: a repair of setup, hold and slew on the routed
+database with extracted parasitics.

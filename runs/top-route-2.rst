@@ -57,6 +57,22 @@ engine and the top's adjustment of 0.25, ended with none:
     M6              569972        132951           23.33%             0 /  0 /  0
     M7              558698          2725            0.49%             0 /  0 /  0
 
+The repair after global route left setup at -66.5 ps (TNS -4.37 ns) in the flow's
+estimate, with hold at -176.6 ps at the fast corner, not repaired (see below).
+
+Detailed routing converged, 1 h 42 min on six threads with a peak of 16.8 GB, and
+571,982 um of wire:
+
+====== ============
+pass   violations
+====== ============
+0      10,208
+1      1,416
+2      867
+3      13
+4      0
+====== ============
+
 Scan stitching was unchanged: 64 chains of 950 to 951 flops and 65 lockup
 latches.
 
