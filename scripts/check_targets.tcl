@@ -76,8 +76,10 @@ if {$start_chip eq ""} {
       set cell_area [expr {$cell_area + [um $block [$master getWidth]] * [um $block [$master getHeight]]}]
     }
   }
+  # Partial blockages (the engine's channel density cap) keep their area for cells.
   foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
+    set density [$blockage getMaxDensity]
+    if {![$blockage isSoft] && ($density <= 0 || $density >= 100)} {
       set box [$blockage getBBox]
       set free [expr {$free - [um $block [$box getDX]] * [um $block [$box getDY]]}]
     }
