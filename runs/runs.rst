@@ -9,7 +9,8 @@ overflow up to placement, and the global router's total overflow (after one extr
 round) from the global route on. Area is OpenROAD's design area, macros included. DRC counts apply to
 routed layouts only. For ``engine-route-4`` the timing is sign-off's, with extracted
 parasitics (hold at the fast corner), and the DRC count is the router's; sign-off's
-``drc`` passed on the same layout.
+``drc`` passed on the same layout. For ``top-route-2`` the timing is sign-off's
+in func at the slow corner, and the setup figure is a shift path that func times.
 
 ================ ============ ========== ========= ========= ======== ===== ========= ==========================
 run              stage        WNS (ps)   TNS (ns)  hold (ps) overflow DRC   area um2  record
@@ -32,8 +33,8 @@ engine-route-1   global route 0          0.0       +11.4     5,230    n/a   n/r 
 engine-route-2   global route +4.4       0.0       +4.6      0        n/r   n/r       ``engine-route-2.rst``
 top-route-1      top repair   -190       -24.4     -261      n/a      n/a   n/r       ``top-route-1.rst``
 engine-route-3   global route +5.2       0.0       +4.0      0        n/r   n/r       ``engine-route-3.rst``
-engine-route-4   routed       -64.7      -1.04     -0.9      0        0     n/r       ``engine-route-4.rst``
-top-route-2      global route -66.5      -4.37     -176.6    0        n/a   n/r       ``top-route-2.rst``
+engine-route-4   routed       -65.6      -1.63     -12.8     0        0     n/r       ``engine-route-4.rst``
+top-route-2      routed       -1370      -11.08    -150.8    0        0     n/r       ``top-route-2.rst``
 ================ ============ ========== ========= ========= ======== ===== ========= ==========================
 
 n/r: not recorded for that run. n/a: does not apply.

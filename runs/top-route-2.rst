@@ -98,3 +98,70 @@ top stopped at the repair's buffer limit:
 
 The tree must be balanced at both corners, for example with padding whose delay
 scales like the engines' trees; this has not been done.
+
+Final, GDS and the first full sign-off run
+------------------------------------------
+
+The top's ECO stage is a copy of the routed database (the top has no ECO script),
+the final stage adds fillers, and ``flow/lib/gds.sh`` merged the engine's GDS
+(after its ECO stage) into the top's. ``signoff run signoff/crd_top.toml -j 6
+--record`` then ran in full; the checks below had reported when this record was
+written, and the rest of the run (gatesim on the final netlist, rtl, drc, clocks,
+mutants, levels) had not.
+
+Passed: lock, design, size, structure, placement, equiv, bench (17 items),
+power, grid, coverage, parasitics, corners, macros and lvs.
+
+Failed:
+
+::
+
+    FAIL  gatesim      fail synth/test=workload: ... %Error: crd_engine_check_control.sv:442: Assertion failed in crd_tb.dut.u_u_engine_6.u_check_control
+    FAIL  crossings    fail unlisted/func: 1 crossings with no [[crossing]] entry: u_hub_control.u_ahb_slave.register_clear_q (ahb_hclk) to scan_out[62] (core_clk)
+    FAIL  electrical   fail slew/func/SS: 36 pins over; worst _33081_/A2 0.6009 ns (at most 0.32)
+    FAIL  slack        fail setup/func/SS: -1.3698 ns, scan_lockup_engine_62/Q to u_hub_control.u_ahb_slave.scratch_q[19]$_SDFF_PN0_/SI; 137 of 16238 endpoints miss
+                       fail output_setup/func/SS: -0.16817 ns, u_result.res_data[45]$_DFF_P_/QN to scan_out[57]; 15 of 231 endpoints miss
+                       fail hold/func/SS: -0.15075 ns, u_engine_3/scan_out[4] to scan_lockup_engine_28/D; 1408 of 16294 endpoints miss
+                       fail hold/func/FF: -0.09743 ns, u_rank.running_q[29]$_SDFFE_PP0P_/QN to u_dispatch.cmd_pos[20]$_SDFFE_PP0P_/D; 1751 of 16294 endpoints miss
+                       fail hold/shift/SS: -1.3763 ns, u_hub_control.u_ahb_slave.register_clear_q$_DFFE_PP_/QN to u_hub_control.u_core_regs.request_clear_q$_DFFE_PP_/D; 1453 of 16300 endpoints miss
+                       fail output_hold/shift/SS: -1.113 ns, u_hub_control.u_ahb_slave.scratch_q[18]$_SDFF_PN0_/QN to scan_out[21]
+    FAIL  ir           fail drop/VSS: 4.6484 % (at most 2), 32.5 mV at u_engine_4
+                       fail drop/VDD: 5.8254 % (at most 2), 40.8 mV at u_engine_1
+
+Diagnosis so far:
+
+* gatesim: every gate-level run of the top's synthesised netlist stopped at time 0
+  on an immediate assertion inside the engine's RTL. Those runs start from a
+  random state, so the engine's synchronised reset and its beat strobe can both
+  read 1 before any reset has been applied; the assertions need a guard that
+  holds them off until a reset has been seen. The RTL has not been changed yet.
+* crossings: the new port placement changed the scan order, so a different fabric
+  flop now ends a chain at ``scan_out``. It is listed beside the old one in
+  ``signoff/crd_top.toml``; ``signoff run --only crossings`` then passed 12 of 12.
+* slack: the setup misses at the top are shift paths that func and bist still time
+  (the lockup latch into a fabric flop's scan input across core_clk and ahb_hclk,
+  and result registers that end chains at ``scan_out``), and the shift-mode hold
+  misses are crossings between the two scan clocks that the shift constraints do not
+  bound. The func and bist hold misses are the tree's imbalance at the fast corner
+  described above, with no hold repair at the top.
+* ir: 5.83% on VDD and 4.65% on VSS at the workload against the top's share of
+  2.0%, worst over the engines. With the engine's own 0.96% the block is at about
+  6.8% against 2.4%, so the top grid (M7 to M9 straps and their feed) must be
+  designed again from these figures (R10).
+
+Own checks on the final netlists
+--------------------------------
+
+``scripts/scan_view.tcl`` and ``scripts/scan_flush.sh`` on ``build/crd_top/final.v``
+and ``build/crd_engine/final.v``:
+
+::
+
+    scan_view: 64 chains, 950 to 951 flops, balance 0.11%, 65 lockup latches, 0 broken
+    FLUSH PASS: 64 chains, 2200 shift cycles, 79993 bits checked, longest chain 951
+
+``scripts/check_targets.tcl`` on the final databases: SLVT 0.7% of the engine's
+cells and 2.7% of the top's (limit 32%), widest plain channel 8.21 um (limit 12),
+no port off its edge at either level; the engine's utilization at placement start
+is 52.3% against 54 +- 1%, and the sum of the levels' drops could not be read since
+the top's sign-off run had not finished.

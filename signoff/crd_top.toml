@@ -86,9 +86,9 @@ reason = "counter and status words are held in the core and read by the fabric a
 
 [[crossing]]
 scheme = "other"
-from = ["u_hub_control.u_ahb_slave.scratch_q"]
+from = ["u_hub_control.u_ahb_slave.scratch_q", "u_hub_control.u_ahb_slave.register_clear_q"]
 to = ["scan_out"]
-reason = "the last flop of a scan segment drives scan_out, which means something only in shift, where both scan clocks come from the tester"
+reason = "the last flops of two scan segments drive scan_out, which means something only in shift, where both scan clocks come from the tester"
 
 # Lockup latches and unused AHB-Lite inputs
 [[allow]]

@@ -23,16 +23,15 @@ This release has the specification, the reference model, the full RTL, the
 self-checking testbench, constraints for the three modes at both levels, and a
 Tcl flow that takes both levels from synthesis through scan, clock trees,
 routing, an ECO stage and GDS, with the project's own checks beside the sign-off
-command. It is **not signed off**. The engine is routed with no violations from
-the router, and its first full `signoff run` (every mode and corner) passed 19
-checks, among them DRC, LVS, routing, grid, crossings, mutants and coverage. It
-failed equivalence and every gate-level run because four register files were
-clocked below a clock gate (design review D8); the ECO stage now mends that on the
-routed database, and that run is not yet repeated. Setup misses by 64.7 ps at the
-slow corner with extracted parasitics, and slew on 138 pins. The top's global
-route has no overflow on the wider hub; its detailed route, GDS and full sign-off
-run have not finished, and its hold at the fast corner is not repaired. RTL
-freeze is not declared. What is open is listed in `signoff/pending`. Each figure
+command. It is **not signed off**. Both levels are routed with no violations from the router
+and have GDS. The engine's full `signoff run` (every mode and corner) passes 20
+checks, among them equivalence, gate-level runs, DRC, LVS, routing, power,
+crossings, mutants and coverage; setup (-65.6 ps), hold (-12.8 ps), slew, one
+clock pin and its static drop (0.96% against its 0.4% share) are open. The top's
+first full run passed 14 checks, LVS and equivalence among them, before the
+session ended; its timing, slew, IR (5.83% against 2.0%) and gate-level runs fail,
+and its DRC, clock and mutant checks had not reported. RTL freeze is not declared.
+What is open is listed in `signoff/pending` with its figure and cause. Each figure
 below names the run record in `runs/` that made it.
 
 | target | limit | measured | run |
@@ -49,15 +48,15 @@ below names the run record in `runs/` that made it.
 | top cells, own logic | about 15,000 (limit 30,000 x 1.5) | 22,939 after synthesis | `top-route-1` |
 | engine flops | 7,000 | 6,856 | `engine-place-2` |
 | top flops | 6,000 | 6,076 | `top-place-1` |
-| scan chains | 64, at most 1,000 flops, within 10% | 64 of 950 to 951 flops, 65 lockup latches | `scan-1` |
+| scan chains | 64, at most 1,000 flops, within 10% | 64 of 950 to 951 flops, 65 lockup latches; flush of 79,993 bits passes on the final netlists | `scan-1`, `top-route-2` |
 | engine routing | no overflow, no violations | 0 overflowed edges at global route; 0 violations after 8 passes of detailed routing; sign-off DRC and LVS pass | `engine-route-4` |
 | engine utilization outside the macros | 54% at start | 52.3% at the floorplan | `power-estimate-1` |
 | power at the workload, estimate at placement | (for the grid) | 463 mW at TT, 3.2 W/mm2 | `power-estimate-1` |
-| static IR, top share | 2.0% | 3.15% VDD, 3.63% VSS in OpenROAD at placement | `power-estimate-1` |
+| static IR, top share / engine share | 2.0% / 0.4% | top 5.83% VDD, 4.65% VSS; engine 0.96% VDD, 0.93% VSS (sign-off at the workload) | `top-route-2`, `engine-route-4` |
 | top link port register skew | 30 ps from the mean | 42 ps spread | `top-clock-1` |
-| engine timing, sign-off, extracted | 0 | setup -64.7 ps (94 endpoints), hold -0.9 ps (one), before the ECO stage | `engine-route-4` |
-| top global route | no overflow | 0 overflowed edges (31,592 with the 24 um hub) | `top-route-2`, `top-route-1` |
-| top timing after global route (flow estimate) | 0 | setup -66.5 ps, hold -176.6 ps at the fast corner, not repaired | `top-route-2` |
+| engine timing, sign-off, extracted | 0 | setup -65.6 ps (143 endpoints), hold -12.8 ps (95) after the ECO stage | `engine-route-4` |
+| top routing | no overflow, no violations | 0 overflowed edges (31,592 with the 24 um hub); 0 violations after 5 passes; sign-off LVS passes | `top-route-2`, `top-route-1` |
+| top timing, sign-off, extracted | 0 | setup -1.370 ns on shift paths timed in func; hold -150.8 ps (SS) and -97.4 ps (FF) in func, not repaired | `top-route-2` |
 | top flat timing, routed both levels | -47 ps | not measured | open |
 
 Open items are listed in `signoff/pending` with their figures and causes, and
