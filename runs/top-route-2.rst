@@ -106,11 +106,12 @@ The top's ECO stage is a copy of the routed database (the top has no ECO script)
 the final stage adds fillers, and ``flow/lib/gds.sh`` merged the engine's GDS
 (after its ECO stage) into the top's. ``signoff run signoff/crd_top.toml -j 6
 --record`` then ran in full; the checks below had reported when this record was
-written, and the rest of the run (gatesim on the final netlist, rtl, drc, clocks,
-mutants, levels) had not.
+written, and the rest of the run (gatesim on the final netlist, drc, mutants,
+levels) had not.
 
 Passed: lock, design, size, structure, placement, equiv, bench (17 items),
-power, grid, coverage, parasitics, corners, macros and lvs.
+power, grid, coverage, parasitics, corners, macros, lvs, routing, rtl, constrained,
+exceptions and sdc.
 
 Failed:
 
@@ -127,6 +128,8 @@ Failed:
                        fail output_hold/shift/SS: -1.113 ns, u_hub_control.u_ahb_slave.scratch_q[18]$_SDFF_PN0_/QN to scan_out[21]
     FAIL  ir           fail drop/VSS: 4.6484 % (at most 2), 32.5 mV at u_engine_4
                        fail drop/VDD: 5.8254 % (at most 2), 40.8 mV at u_engine_1
+    FAIL  clocks       fail port_skew/func/SS/core_clk: 0.12435 ns (at most 0.04705), u_spine.g_return[0].g_engine[2].g_held.fail_bits_q[7]$_DFF_P_/CLK at 0.6691, mean 0.5448; 56 of 636 port registers over
+                       fail slew/func/TT: 92.832 ps (at most 60), u_hub_control.u_mbist.fail_held_q[74]$_DFF_P_/CLK; 157 of 6136 pins over
 
 Diagnosis so far:
 
@@ -144,6 +147,10 @@ Diagnosis so far:
   misses are crossings between the two scan clocks that the shift constraints do not
   bound. The func and bist hold misses are the tree's imbalance at the fast corner
   described above, with no hold repair at the top.
+* clocks: sign-off counts the spine registers that face the engines as port
+  registers too, and they spread 124 ps from the mean at the slow corner, since
+  each column's branch is padded to its engines' internal arrival; the BIST fail
+  flags' clock slew (92.8 ps) comes from a leaf net that the tree left long.
 * ir: 5.83% on VDD and 4.65% on VSS at the workload against the top's share of
   2.0%, worst over the engines. With the engine's own 0.96% the block is at about
   6.8% against 2.4%, so the top grid (M7 to M9 straps and their feed) must be

@@ -28,9 +28,9 @@ and have GDS. The engine's full `signoff run` (every mode and corner) passes 20
 checks, among them equivalence, gate-level runs, DRC, LVS, routing, power,
 crossings, mutants and coverage; setup (-65.6 ps), hold (-12.8 ps), slew, one
 clock pin and its static drop (0.96% against its 0.4% share) are open. The top's
-first full run passed 14 checks, LVS and equivalence among them, before the
-session ended; its timing, slew, IR (5.83% against 2.0%) and gate-level runs fail,
-and its DRC, clock and mutant checks had not reported. RTL freeze is not declared.
+first full run passed 19 checks, LVS, equivalence and the RTL comparison among
+them, before the session ended; its timing, port skew, slew, IR (5.83% against
+2.0%) and gate-level runs fail, and its DRC and mutant checks had not reported. RTL freeze is not declared.
 What is open is listed in `signoff/pending` with its figure and cause. Each figure
 below names the run record in `runs/` that made it.
 
@@ -53,7 +53,7 @@ below names the run record in `runs/` that made it.
 | engine utilization outside the macros | 54% at start | 52.3% at the floorplan | `power-estimate-1` |
 | power at the workload, estimate at placement | (for the grid) | 463 mW at TT, 3.2 W/mm2 | `power-estimate-1` |
 | static IR, top share / engine share | 2.0% / 0.4% | top 5.83% VDD, 4.65% VSS; engine 0.96% VDD, 0.93% VSS (sign-off at the workload) | `top-route-2`, `engine-route-4` |
-| top link port register skew | 30 ps from the mean | 42 ps spread | `top-clock-1` |
+| top port register skew | 30 ps from the mean (sign-off's bar 47 ps) | 124.4 ps at the slow corner (56 of 636 port registers over) | `top-route-2` |
 | engine timing, sign-off, extracted | 0 | setup -65.6 ps (143 endpoints), hold -12.8 ps (95) after the ECO stage | `engine-route-4` |
 | top routing | no overflow, no violations | 0 overflowed edges (31,592 with the 24 um hub); 0 violations after 5 passes; sign-off LVS passes | `top-route-2`, `top-route-1` |
 | top timing, sign-off, extracted | 0 | setup -1.370 ns on shift paths timed in func; hold -150.8 ps (SS) and -97.4 ps (FF) in func, not repaired | `top-route-2` |
