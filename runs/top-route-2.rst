@@ -167,6 +167,14 @@ and ``build/crd_engine/final.v``:
     scan_view: 64 chains, 950 to 951 flops, balance 0.11%, 65 lockup latches, 0 broken
     FLUSH PASS: 64 chains, 2200 shift cycles, 79993 bits checked, longest chain 951
 
+The same script with the hand-off sequences (``+bist=handoff/mbist.tap +measure``)
+ran memory BIST from the TAP on the two final netlists:
+
+::
+
+    TAP PASS handoff/mbist.tap: 1116 TCK cycles, 90 TDO bits checked
+    BIST PASS: done after 7162 core cycles
+
 ``scripts/check_targets.tcl`` on the final databases: SLVT 0.7% of the engine's
 cells and 2.7% of the top's (limit 32%), widest plain channel 8.21 um (limit 12),
 no port off its edge at either level; the engine's utilization at placement start

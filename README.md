@@ -38,7 +38,7 @@ below names the run record in `runs/` that made it.
 |---|---|---|---|
 | frame interval at the iteration cap | 448 cycles | 428 | `bench-top-1` |
 | result latency from the last snapshot beat | 512 cycles | 464 (470 by stage count) | `bench-top-1` |
-| memory BIST from the TAP | 50,000 cycles | 5,206 mid-traffic (RTL bench); 7,162 from the hand-off sequence on the placed netlist | `bench-top-1`, `scan-1` |
+| memory BIST from the TAP | 50,000 cycles | 5,206 mid-traffic (RTL bench); 7,162 from the hand-off sequence on the final netlists | `bench-top-1`, `top-route-2` |
 | bench runs passing (crd_top, crd_engine) | all | 12 of 12 at both levels | `mutants-top-3` |
 | mutants caught, all / control (crd_top) | 85% / 70% | 93.3% / 100% | `mutants-top-3` |
 | mutants caught, all / control (crd_engine) | 85% / 70% | 93.3% / 90% | `mutants-engine-2` |
