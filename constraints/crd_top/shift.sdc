@@ -79,3 +79,8 @@ if {[llength $core_scan_flops] && [llength $fabric_scan_flops]} {
   set_false_path -hold -from [get_clocks ahb_hclk] -to [get_pins -of_objects $core_scan_flops -filter "lib_pin_name == D"]
   set_false_path -hold -from [get_clocks core_clk] -to [get_pins -of_objects $fabric_scan_flops -filter "lib_pin_name == D"]
 }
+
+# Core reset
+# The synchronizer's first stage is a scan flop, which takes SI in shift, so the raw reset at
+# its D pin is never captured here and has no hold check.
+set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_hub_control.u_reset_control.u_core_reset_sync.stage1_q*/D]

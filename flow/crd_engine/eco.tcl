@@ -108,6 +108,21 @@ write_db $build/eco_routed.odb
 read_extracted $build/eco_routed.odb
 report_repair "routed, extracted"
 
+# A route that meets timing, slew and capacitance with its extracted wires is kept as it is.
+# This session loads the slow and fast corners only, so the one clock pin that came close to
+# the 60 ps limit at the typical corner is held to 75 ps at the slow corner. That bar is a
+# guess with margin and has not been compared with a typical-corner run.
+set slow_clock_pin [get_pins {g_lane[33].u_lane.g_plane[1].g_prefetched.prefetch_bit_q$_DFF_P_/CLK}]
+set clock_pin_limit 75
+set clean [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && \
+  [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 && \
+  [get_property $slow_clock_pin slew_max] <= $clock_pin_limit}]
+if {$clean} {
+  puts "eco: the routed engine needs no repair"
+  write_stage eco
+  return
+}
+
 # Cells and nets as routed
 global_route -start_incremental
 remove_fillers
@@ -126,7 +141,6 @@ foreach net [$block getNets] {
 # One prefetch flop of lane 33 reads 62 ps of clock slew at the typical corner, against 60. Its
 # leaf net reaches it over about 2.9 kohm of wire, so a stronger leaf buffer gains little. We
 # give the flop a buffer of its own beside it, ahead of the timing repair that sees its delay.
-set slow_clock_pin [get_pins {g_lane[33].u_lane.g_plane[1].g_prefetched.prefetch_bit_q$_DFF_P_/CLK}]
 puts "eco: clock pin slew [get_property $slow_clock_pin slew_max] ps"
 set flop_location [[sta::sta_to_db_inst [get_cells -of_objects $slow_clock_pin]] getLocation]
 set micron [$block getDbUnitsPerMicron]

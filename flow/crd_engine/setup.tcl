@@ -23,3 +23,10 @@ set max_layer M6
 
 # Eight chains an engine, each continued by a segment of the top's flops
 set scan_chains 8
+
+# Repair margins at global route. Extraction of the first routed engine read the rotator's
+# control paths 65 ps worse than the global routes' estimate and the lane scan paths 13 ps
+# short of hold, and 136 placement buffers drove over the 320 ps slew limit.
+set route_setup_margin 40
+set route_hold_margin 15
+set route_slew_margin 20

@@ -22,11 +22,15 @@ proc ports_matching {pattern} {
 
 # West edge
 # The result leaves from the south half and the snapshot enters the north half, with the core
-# clock and reset between them, level with the spine.
-set result [concat [ports_matching res_data*] res_valid res_last res_ready]
+# clock and reset between them, level with the spine. res_ready steers all 128 data flops
+# within the 329 ps that the link leaves, so the result ports stand in 72 um just south of the
+# spine with res_ready in their middle. Spread over the whole south half, with res_ready at
+# one end, its tree missed by 110 ps.
+set data [ports_matching res_data*]
+set result [concat [lrange $data 0 63] res_valid res_ready res_last [lrange $data 64 end]]
 set snapshot [concat snap_valid snap_ready snap_last [ports_matching snap_data*]]
 set middle [expr {$die_height / 2}]
-place_edge_pins $result left M4 $core_margin [expr {$middle - 2}]
+place_edge_pins $result left M4 [expr {$middle - 74}] [expr {$middle - 2}]
 place_edge_pins {core_rst_n core_clk} left M4 [expr {$middle - 2}] [expr {$middle + 2}]
 place_edge_pins $snapshot left M4 [expr {$middle + 2}] [expr {$die_height - $core_margin}]
 

@@ -37,3 +37,9 @@ set scan_paths_in_sdc 1
 # routes' parasitics. Before that the branches can sit 200 ps apart, and repair after the
 # tree stopped at its limit of 5,971 buffers (RSZ-0060).
 set hold_repair_stages {global_route}
+
+# Repair margins at global route. The first routed top's sign-off read setup 12 ps and hold
+# 7 ps worse than the global routes' estimate, and 60 pins over the 320 ps slew limit.
+set route_setup_margin 15
+set route_hold_margin 10
+set route_slew_margin 20

@@ -22,6 +22,9 @@ if {[string match final* $stage]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
+  # Clock nets route on M4 to M6, as the tree was built; the platform's clock wire model reads
+  # about 40 ps more insertion than the routed engine has.
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 set role [dict get {SS slow TT typical FF fast} $corner]

@@ -8,7 +8,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_layer-$max_layer
 estimate_parasitics -placement
 
-repair_design
+repair_design -slew_margin [expr {[info exists route_slew_margin] ? $route_slew_margin : 0}]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 if {![info exists hold_repair_stages] || "clock_repair" in $hold_repair_stages} {
   repair_timing -hold -hold_margin 5 -allow_setup_violations

@@ -20,11 +20,15 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# Repair with the global routes' parasitics, at the slow and fast corners
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# Repair with the global routes' parasitics, at the slow and fast corners. A level can ask for
+# more margin where extraction has read worse than these estimates.
+set slew_margin [expr {[info exists route_slew_margin] ? $route_slew_margin : 0}]
+set setup_margin [expr {[info exists route_setup_margin] ? $route_setup_margin : 5}]
+set hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : 5}]
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 if {![info exists hold_repair_stages] || "global_route" in $hold_repair_stages} {
-  repair_timing -hold -hold_margin 5 -allow_setup_violations
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 }
 global_route -start_incremental
 detailed_placement
