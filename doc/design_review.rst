@@ -4,7 +4,7 @@ Chase re-decoder: design review
 
 The architecture plan was reviewed against the requirements before any design
 work, by working concrete cases through it. Findings R1 to R12 come from that
-review, S1 to S5 from a second reading of the plan, and D1 to D12 from our own
+review, S1 to S5 from a second reading of the plan, and D1 to D13 from our own
 work on the specification, the model, the RTL and the layout. Each row gives the failing
 case, its severity, what the design does about it, and the run or check that
 covers it. Bench runs are named after their ``+test=`` argument in
@@ -245,3 +245,12 @@ Findings
      - medium
      - The file is written again from the floorplan settings (55 ground bumps).
      - own IR check ``make ir-top`` (``top-ir-own``)
+   * - D13
+     - ``res_ready`` stood at the south end of 131 result ports spread over 124 um of
+       the west edge, and it steers all 128 data flops within the 329 ps that its
+       budget leaves, so setup missed by 110.7 ps on the routed top.
+     - medium
+     - The result ports stand in 72 um south of the spine, with ``res_ready`` in
+       their middle.
+     - placement of ``top-route-4`` (+7.5 ps with ideal clocks); sign-off on a routed
+       top is still to come

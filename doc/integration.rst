@@ -29,7 +29,10 @@ Link to the main decoder
 
 The snapshot and result ports are registered at the west edge and leave 612 ps
 (65% of the core period) to the main decoder's output mux and frame merger on
-each side. ``snap_ready`` is paced by the block; the decoder should keep
+each side. The snapshot ports take the north half of the edge, ``core_clk`` and
+``core_rst_n`` stand level with the spine, and the result ports take the 72 um
+south of them, with ``res_ready`` in the middle of the result group, since it
+steers all 128 data flops within the 329 ps that its budget leaves. ``snap_ready`` is paced by the block; the decoder should keep
 ``snap_valid`` high while it has beats, since gaps only lengthen the load. The
 frame merger must take results of exactly 11 beats and may stall them with
 ``res_ready`` at any time. A stalled result holds the next one and, after that,

@@ -23,20 +23,37 @@ This release has the specification, the reference model, the full RTL, the
 self-checking testbench, constraints for the three modes at both levels, and a
 Tcl flow that takes both levels from synthesis through scan, clock trees,
 routing, an ECO stage and GDS, with the project's own checks beside the sign-off
-command. It is **not signed off**. Both levels are routed with no violations from the router
-and have GDS. The engine's full `signoff run` (every mode and corner) passes 20
-checks, among them equivalence, gate-level runs, DRC, LVS, routing, power,
-crossings, mutants and coverage; setup (-65.6 ps), hold (-12.8 ps), slew, one
-clock pin and its static drop (0.96% against its 0.4% share) are open. An ECO
-stage that repairs them with extracted parasitics is in `flow/crd_engine/eco.tcl`,
-but its detailed route had not converged (`engine-eco-5`), so the engine in
-this release is the one of `engine-route-4`. The top was rebuilt with its clock
-balanced at global route and hold repaired (`top-route-3`): bench, equivalence,
-coverage and gate-level runs pass, setup misses by 110.7 ps on `res_ready`
-and hold by 43.6 ps on scan inputs, and the ir check, which joins each engine's
-current at one node, reads 5.82%; the project's own check with the engines'
-current spread reads 2.15% against 2.0%. The top's DRC, LVS and mutant checks
-were not run on this layout. RTL freeze is not declared.
+command. It is **not signed off**.
+
+The sign-off figures below come from the layouts of `engine-route-4` and
+`top-route-3`. The engine's full `signoff run` (every mode and corner) passed 20
+checks there, among them equivalence, gate-level runs, DRC, LVS, routing, power,
+crossings, mutants and coverage, with setup (-65.6 ps), hold (-12.8 ps), slew,
+one clock pin and its static drop (0.96% against its 0.4% share) open. The top
+passed bench, equivalence, coverage and gate-level runs, with setup 110.7 ps
+short on `res_ready` and hold 43.6 ps short on scan inputs; its DRC, LVS and
+mutant checks were not run on that layout.
+
+Both levels have since been built again from this repository with the fixes
+that those reports called for: repair margins at the engine's global route, the
+result ports grouped around `res_ready`, and the shift exception on the reset
+synchronizer. The engine (`engine-route-5`) reached global route with +34.7 ps
+setup and +13.8 ps hold in the flow's estimate and no overflow, and its detailed
+route was at 50 violations after seven passes when the session's runs ended.
+The top (`top-route-4`) was placed and balanced, with `res_ready` meeting by
+7.5 ps at placement, but its hold repair at global route had not finished after
+three hours. Neither rebuilt layout has been through sign-off.
+
+**RTL freeze** is declared at this release. No report, review or failing test
+calls for a further RTL change: the `res_ready` miss is a placement matter, and
+the other open items are physical. The die is 561.384 um wide and 270.54 um
+high (0.1519 mm2), with two rows of four 120.96 x 120.96 um engines, a
+50.76 um west hub, a 26.46 um spine and 8.208 um channels. Each engine's
+standard cells fill 52.3% of its area outside the macros at the start of
+placement (`scripts/check_targets.tcl`), and the top's own cells fill 17.3% of
+the area outside the engines at global placement. Later RTL changes need a
+reason from a report, a review or a failing test.
+
 What is open is listed in `signoff/pending` with its figure and cause. Each figure
 below names the run record in `runs/` that made it.
 
