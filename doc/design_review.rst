@@ -252,5 +252,6 @@ Findings
      - medium
      - The result ports stand in 72 um south of the spine, with ``res_ready`` in
        their middle.
-     - placement of ``top-route-4`` (+7.5 ps with ideal clocks); sign-off on a routed
-       top is still to come
+     - placement of ``top-route-4`` (+7.5 ps with ideal clocks). At its global route
+       ``res_ready`` still misses by 103.6 ps, now behind hold buffers and a late
+       leaf of the port branch, so the finding stays open

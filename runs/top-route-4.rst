@@ -62,21 +62,53 @@ incremental global route changed the trunk's wires between the rounds. This is
 worse than ``top-route-3`` (52 and 31 ps).
 
 At global route, before repair, setup was -138.2 ps (TNS -4.45 ns) and hold
--148.1 ps. Setup repair ended with RSZ-0062 (not all violations repaired), and
-hold repair found 2,903 endpoints at the 10 ps margin. The hold repair updates
-the global routes after every buffer it inserts, and it had not finished after
-more than three hours on one thread, beside the engine's detailed route on
-eight. A second run from the same database with a 5 ps hold margin (2,238
-endpoints) had not finished either. Both were stopped when the session ended
-its runs, so this layout has no routed database, and nothing of it was signed
-off.
+-148.1 ps. Setup repair ended with RSZ-0062 (not all violations repaired). Hold
+repair found 2,903 endpoints at the 10 ps margin and, since it routes the
+changed nets again after every buffer, inserted only 659 buffers in 2 h 40 min
+on one thread, beside the engine's detailed route on eight, and then stopped
+with RSZ-0064:
+
+::
+
+    final |       0 |     659 |            0 |    +0.5% | -75.047 | -2767.557 | u_hub_control.u_mbist.fail_held_q[73]$_DFF_P_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    wns max -115.29
+    worst slack min -73.93
+
+The stage took 3 h 7 min (``top-route-3``: 51 min). Its paths, read again with
+the global routes' parasitics:
+
+============================ ===================================================
+check                        endpoints
+============================ ===================================================
+setup, -115.3 ps, 145        128 ``res_data`` flops, 14 ``scan_out``, 2 beat counter
+hold, -75.0 ps, 166          65 ``res_data`` SI, 48 BIST fail flags, 41 ranking
+                             syndrome flops, the rest link registers
+============================ ===================================================
+
+The worst ``res_ready`` path now carries six hold buffers (about 130 ps at the
+slow corner) between the port and ``res_data[55]``. Its budget counts from the
+registers' mean arrival (701 ps at the slow corner), while ``res_data[55]`` is
+clocked at 645 ps, from a leaf of the port branch whose buffer drives 30 flops
+with 80 ps of delay. The same flops sit later than the mean at the fast corner,
+so hold repair padded their inputs, which the slow corner then pays for. The
+grouping of the ports shortened the ``res_ready`` tree as intended, but the
+port branch's own leaves are now the limit.
+
+A trial of hold repair with placement parasitics ahead of the global route,
+from the same database, read the hub branch 221 ps later than the port branch
+(4 ps with the global routes) and stopped at its buffer limit (RSZ-0060, 5,830
+buffers), so hold cannot be repaired before the global route on this top. It was
+not kept. There was no time left in the session for a detailed route, so this
+layout has no routed database, and nothing of it was signed off.
 
 What is open
 ------------
 
-* Hold repair at global route must be made faster at this size: repair with
-  placement parasitics first and leave only the rest to the global-route pass,
-  or run the stage alone on the machine.
+* The port branch: leaf clusters small enough that every port register sits
+  within a few ps of the mean at both corners, before hold is repaired.
 * The balance stage's rounds do not settle when the trunk is rerouted between
   them.
+* Hold repair at global route, at this size, must run alone on the machine or
+  start from fewer endpoints.
 * Everything that ``top-route-3`` left open stays open.

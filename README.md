@@ -41,8 +41,10 @@ synchronizer. The engine (`engine-route-5`) reached global route with +34.7 ps
 setup and +13.8 ps hold in the flow's estimate and no overflow, and its detailed
 route was at 50 violations after seven passes when the session's runs ended.
 The top (`top-route-4`) was placed and balanced, with `res_ready` meeting by
-7.5 ps at placement, but its hold repair at global route had not finished after
-three hours. Neither rebuilt layout has been through sign-off.
+7.5 ps at placement, and its global-route stage ended after 3 h 7 min with setup
+-115.3 ps and hold -73.9 ps in the flow's estimate, limited by the port
+branch's leaves and by hold repair that routes again after every buffer; it was
+not routed in detail. Neither rebuilt layout has been through sign-off.
 
 **RTL freeze** is declared at this release. No report, review or failing test
 calls for a further RTL change: the `res_ready` miss is a placement matter, and
