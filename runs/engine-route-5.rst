@@ -63,11 +63,12 @@ pass   violations   time
 5      60           12 min
 6      50           about 45 min
 7      29           26 min
+8      15           about 25 min
 ====== ============ ==============
 
 The later passes are the router's guide-tile passes, which cover the whole
 engine each time, so they no longer get shorter as the count falls
 (``engine-route-4``: 451, 70, 7, 7, 0 from pass 3). The run was still in its
-ninth pass when the session's runs ended, so this layout has no routed database
+tenth pass when the session's runs ended, so this layout has no routed database
 and nothing of it was signed off. The figures of ``engine-route-4`` stand in
 ``signoff/pending`` until it is.

@@ -15,7 +15,7 @@ For ``top-route-3`` setup is sign-off's in func at the slow corner and hold its
 worst, at the fast corner. For ``engine-eco-5`` the timing is the stage's own
 after repair (extracted, estimated on the changed nets), and 18 is the router's
 count when the run was stopped. For ``engine-route-5`` the timing is the flow's estimate
-after repair at global route, and 29 is the router's count after its eighth pass, when
+after repair at global route, and 15 is the router's count after its ninth pass, when
 the runs ended. For ``top-route-4`` the timing is the flow's estimate after repair at
 global route.
 
@@ -46,7 +46,7 @@ rtl-guard        RTL asserts  n/a        n/a       n/a       n/a      n/a   n/a 
 engine-eco-5     routed ECO   +10.1      0.0       +5.0      n/a      18    n/r       ``engine-eco-5.rst``
 top-route-3      routed       -110.7     -8.25     -43.6     0        0     n/r       ``top-route-3.rst``
 top-ir-own       own IR       n/a        n/a       n/a       n/a      n/a   n/a       ``top-ir-own.rst``
-engine-route-5   global route +34.7      0.0       +13.8     0        29    n/r       ``engine-route-5.rst``
+engine-route-5   global route +34.7      0.0       +13.8     0        15    n/r       ``engine-route-5.rst``
 top-route-4      global route -115.3     -8.70     -73.9     0        n/a   n/r       ``top-route-4.rst``
 ================ ============ ========== ========= ========= ======== ===== ========= ==========================
 

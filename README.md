@@ -39,7 +39,7 @@ that those reports called for: repair margins at the engine's global route, the
 result ports grouped around `res_ready`, and the shift exception on the reset
 synchronizer. The engine (`engine-route-5`) reached global route with +34.7 ps
 setup and +13.8 ps hold in the flow's estimate and no overflow, and its detailed
-route was at 29 violations after eight passes when the session's runs ended.
+route was at 15 violations after nine passes when the session's runs ended.
 The top (`top-route-4`) was placed and balanced, with `res_ready` meeting by
 7.5 ps at placement, and its global-route stage ended after 3 h 7 min with setup
 -115.3 ps and hold -73.9 ps in the flow's estimate, limited by the port
