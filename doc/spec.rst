@@ -678,6 +678,12 @@ first tree the register files landed within 25 ps of the mean instead (283 to
 313 ps against a mean of 309 ps at the slow corner), so their 50 ps hold time is
 met by the hold repair rather than by the early branch.
 
+The record fields have two groups of 18 clock gates, and every gate of a group clocks
+the same 64 lanes. The tree builder puts each gate and its root buffer at the lanes'
+centroid, so 36 clock drivers would share a few square micrometres and crowd the
+router there. The clock stage spreads each group over a grid of six by three
+places, 3 um apart and eight rows high, once the trees are built.
+
 Power
 =====
 

@@ -28,6 +28,58 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels
 
+# Record field gates
+# Each group of eighteen gates clocks the same 64 lanes, so the tree builder puts every gate of
+# a group, with its root buffer, at the lanes' centroid. In engine-route-5 every violation left
+# after nine passes of detailed routing lay in the 2 um square beside the finished-record
+# gates. We spread each group and its root buffers over a 6 x 3 grid about that spot, 3 um
+# apart and eight rows high.
+proc spread_gates {patterns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set names {}
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend names [$inst getName]
+      }
+    }
+  }
+  set gates {}
+  foreach name [lsort -dictionary $names] {
+    lappend gates [$block findInst $name]
+  }
+
+  set sum_x 0
+  set sum_y 0
+  foreach inst $gates {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set center_x [expr {$sum_x / [llength $gates]}]
+  set center_y [expr {$sum_y / [llength $gates]}]
+
+  set index 0
+  foreach inst $gates {
+    set x [expr {round($center_x + ($index % 6 - 2.5) * 3.0 * $dbu)}]
+    set y [expr {round($center_y + ($index / 6 - 1) * 2.16 * $dbu)}]
+    $inst setLocation $x $y
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {$load ne $inst && [string match BUF* [[$load getMaster] getName]]} {
+        $load setLocation [expr {$x + round(1.2 * $dbu)}] $y
+      }
+    }
+    incr index
+  }
+  puts "spread [llength $gates] gates about [expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}]"
+}
+
+spread_gates {g_record_gate*u_finished_gate.u_icg}
+spread_gates {g_record_gate*u_prefetch_gate.u_icg g_record_gate*u_old_gate.u_icg}
+detailed_placement
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -1,0 +1,105 @@
+engine-route-6: record field gates spread, detailed route converged
+==================================================================
+
+``make build/crd_engine/routed.odb`` from the placed database of
+``engine-route-5`` (same synthesis, md5 ``e05654f7``), twelve threads for every
+stage.
+
+Cause
+-----
+
+The detailed route of ``engine-route-5`` took nine passes and about 4 h 25 min on
+eight threads and still had 15 violations. From the fourth pass on, each pass
+spent 20 to 40 minutes on one worker. Every violation left after pass 8 lay in one
+2 um square near (66, 33) um:
+
+::
+
+    violation type: Short
+        srcs: net:clknet_0_finished_clock\[14\] net:finished_clock\[14\]
+    violation type: Metal Spacing
+        srcs: net:delaynet_10_core_clk net:finished_clock\[14\]
+
+The eight by eight micrometre box around it held the 18 clock gates of the
+finished record fields (``g_record_gate[*].u_finished_gate``), their 18 BUFx12f
+root buffers, three BUFx16f and eight BUFx8 tree buffers. At placement these gates
+were spread over 23 x 7 um, but the tree builder moves each gate, with its root
+buffer, to the centroid of its sinks, and all 18 clock the same 64 lanes. The
+other group of 18 gates (prefetch and old record planes) was stacked the same
+way near (61, 96) um.
+
+Fix
+---
+
+``flow/crd_engine/clock.tcl`` moves each group, after the trees are built, onto a
+grid of six by three places, 3 um apart and eight rows (2.16 um) high, about the
+group's centroid, with each gate's root buffer 1.2 um east of it, and legalizes.
+
+::
+
+    spread 18 gates about 65.265 34.28
+    spread 18 gates about 60.976 96.188
+
+Results
+-------
+
+After the tree and its repair, with placement parasitics, setup was +5.4 ps and
+hold +4.6 ps, with 3,970 hold buffers. At global route (40 ps setup, 15 ps hold
+and 20% slew margin):
+
+=============================== ========== ========== ========== =================
+step                            setup WNS  setup TNS  hold WNS   buffers
+=============================== ========== ========== ========== =================
+before repair                   -113.5 ps  -9.07 ns   -20.6 ps
+after repair                    +26.7 ps   0          +7.9 ps    99 slew, 113 setup,
+                                                                 207 hold
+=============================== ========== ========== ========== =================
+
+Both margins were short of their aim (RSZ-0062 and RSZ-0064). Global route had no
+overflow, with M2 at 50.8% and M3 at 65.5% of capacity.
+
+Detailed routing converged in nine passes, 2 h 06 min on twelve threads with a
+peak of 20.6 GB, against more than 4 h 25 min without convergence before:
+
+====== ===================== =====================
+pass   ``engine-route-6``    ``engine-route-5``
+====== ===================== =====================
+0      31,559 (25.6 min)     30,714
+1      7,896 (30.5 min)      8,096
+2      7,304 (23.6 min)      7,774
+3      539 (15.9 min)        731
+4      29 (6.2 min)          151
+5      9 (5.8 min)           60
+6      6 (4.4 min)           50
+7      6 (4.3 min)           29
+8      0 (9.9 min)           15
+====== ===================== =====================
+
+The last violations were scattered over the die, two of them on the root nets of
+the spread gates (``clknet_0_finished_clock[9]`` and ``[15]``) against VDD. Total
+wire length is 498,118 um with 647,463 vias.
+
+The flow's make run then started the clock stage again on eight threads (the
+reason was not found), and it was stopped during the global-route stage. The
+clock and repaired databases in the build folder therefore come from that
+partial run, while ``global_route.odb`` and ``routed.odb`` are the twelve-thread
+results above. The stages after detailed routing were run by the stage scripts.
+
+ECO stage
+---------
+
+The ECO stage read the routed engine, extracted, at both corners:
+
+::
+
+    eco: routed, extracted
+    worst slack max -22.2
+    tns max -172.0
+    worst slack min 9.0
+    eco: 6 slew and 0 capacitance violations
+    eco: clock pin slew 41.840481 ps
+
+so it repaired: 19 slew buffers, 5 setup buffers and 11 cells resized (10 of them
+Vt swaps), no hold buffers. With the changed nets still on their old parasitics it
+read +10.4 ps setup and +9.0 ps hold, with 2 slew violations, and 92 routed nets
+were routed again.
