@@ -203,12 +203,15 @@ report_balance before
 lassign [padding_step [concat $taps $branches]] step_late step_early
 puts [format "balance: padding buffer %.1f ps (slow) and %.1f ps (fast)" $step_late $step_early]
 
-# Two rounds, each measured after legalizing and routing the changed nets. Within a round the
-# spine branches and engines move with their taps by whole padding buffers.
-for {set round 1} {$round <= 2} {incr round} {
+# Rounds, each measured after legalizing and routing the changed nets, until no branch changes.
+# Within a round the spine branches and engines move with their taps by whole padding buffers.
+# The engine columns meet the column that is latest at the slow corner, at both corners. Taking
+# each corner's latest column instead gave every column one more buffer in every round, since
+# no column was latest at both.
+for {set round 1} {$round <= 4} {incr round} {
   set times [engine_times]
-  set target_late [tcl::mathfunc::max {*}[lmap time $times {lindex $time 0}]]
-  set target_early [tcl::mathfunc::max {*}[lmap time $times {lindex $time 1}]]
+  set reference [lindex [lsort -real -decreasing -index 0 $times] 0]
+  lassign $reference target_late target_early
   set tap_counts {}
   set mean_late 0.0
   set mean_early 0.0
@@ -234,6 +237,9 @@ for {set round 1} {$round <= 2} {incr round} {
     lappend branch_counts $count
   }
   puts "balance round $round: tap padding changes $tap_counts"
+  if {[lsearch -not -exact [concat $tap_counts $branch_counts] 0] < 0} {
+    break
+  }
 
   global_route -start_incremental
   foreach tap $taps count $tap_counts {

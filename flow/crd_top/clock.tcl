@@ -92,18 +92,18 @@ foreach bterm [$block getBTerms] {
 # The engines and every register east of the hub go to the tap of their column, the link
 # registers to their own branch and the rest of the hub's registers to the hub branch. Sorting
 # by module instead left the hub branch with leaves out along the spine (lockup latches and
-# BIST stages), 440 ps of wire from the hub.
+# BIST stages), 440 ps of wire from the hub. A link register that placement put east of the
+# hub goes with its column too: on the port branch, snap_ready's register at the spine hung
+# alone on an upper buffer of that branch, 52 ps ahead of the mean.
 set clock_net [[$block findBTerm core_clk] getNet]
 set branches {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] || $x > $spine_west} {
     dict lappend branches tap_[nearest_column $x] $iterm
   } elseif {[dict exists $port_registers $inst]} {
     dict lappend branches port $iterm
-  } elseif {$x > $spine_west} {
-    dict lappend branches tap_[nearest_column $x] $iterm
   } else {
     dict lappend branches hub $iterm
   }
@@ -231,12 +231,15 @@ foreach name {ahb_hclk tap_tck} {
   lappend tree_nets $name {*}[clock_nets_below [$block findNet $name]]
 }
 
-# Leaf clusters at most 40 um across. The BIST fail flags lie along the whole spine, and with
-# the builder's own diameter their leaf nets ran up to 119 um, with 93 ps of clock slew at the
-# typical corner against 60.
+# Leaf clusters of at most 12 registers within 15 um. With the builder's own choice for the
+# link port branch, leaves of up to 30 registers across 40 um put res_data[55] 56 ps ahead of
+# the mean at the slow corner and behind it at the fast one, and hold repair then padded the
+# res_ready paths that setup needed. Small leaves load every leaf buffer alike. They also keep
+# the BIST fail flags' leaves short along the spine, which with the builder's own diameter ran
+# up to 119 um, with 93 ps of clock slew at the typical corner against 60.
 clock_tree_synthesis -clk_nets [join [lsort -unique $tree_nets]] -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -sink_clustering_enable \
-  -sink_clustering_max_diameter 40
+  -sink_clustering_size 12 -sink_clustering_max_diameter 15
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
