@@ -148,7 +148,38 @@ every input register clocked after the mean needs the difference as hold delay
 on its input. The engine avoids it
 because its gates' registers are the lanes' own record fields. The next step is
 to drive each of the top's clock gates from the tree net whose arrival brings its
-registers to the mean, as the engine's register files are given their branch.
+registers to the mean, as the engine's register files are given their branch
+(next section).
+
+Clock gates moved up the tree
+-----------------------------
+
+The balance stage now ends by moving each clock gate on ``core_clk`` to the
+ungated tree net whose arrival brings the gate's registers nearest the engines'
+mean at both corners (``flow/crd_top/balance.tcl``), measured with the global
+routes. A first version moved 23 gates, including all 20 result word gates, onto
+two hub leaf nets; hold before repair improved from -139.7 to -71.4 ps, but the
+word gates' registers came out about 25 ps later than before, since the shared
+leaf nets got heavier. The kept version moves a gate only for a gain of 20 ps and
+gives each net one gate a round. It moved three:
+
+::
+
+    u_core_regs.u_register_data_gate  +71.3 / -8.6 ps from the mean  ->  +46.8 / -23.9 ps
+    u_mbist.u_fail_gate               +94.2 / +14.3 ps               ->  +21.4 / -17.0 ps
+    u_rank.u_syndrome_gate            +116.4 / +14.7 ps              ->  +34.9 / -32.8 ps
+
+(slow / fast corner). The result word gates stay at about +40 to +54 ps slow and
+-23 to -29 ps fast: their subtrees slow down more from the fast to the slow corner
+than the engines' trees, so no tree net serves both corners better than 20 ps.
+With the global routes, before repair:
+
+=========================== ===================== =====================
+check                       before the gate move  after (three gates)
+=========================== ===================== =====================
+setup                       -115.9 ps             -130.0 ps
+hold                        -139.7 ps             -73.6 ps
+=========================== ===================== =====================
 
 Hold repair on placement parasitics with routed clock nets
 ----------------------------------------------------------
