@@ -85,8 +85,8 @@ clock and repaired databases in the build folder therefore come from that
 partial run, while ``global_route.odb`` and ``routed.odb`` are the twelve-thread
 results above. The stages after detailed routing were run by the stage scripts.
 
-ECO stage
----------
+ECO stage (engine-eco-6)
+------------------------
 
 The ECO stage read the routed engine, extracted, at both corners:
 
@@ -103,3 +103,25 @@ so it repaired: 19 slew buffers, 5 setup buffers and 11 cells resized (10 of the
 Vt swaps), no hold buffers. With the changed nets still on their old parasitics it
 read +10.4 ps setup and +9.0 ps hold, with 2 slew violations, and 92 routed nets
 were routed again.
+
+The first detailed route of the ECO stopped in pass 0 with
+
+::
+
+    [ERROR DRT-1231] Pin ld_data_q\[46\]$_DFF_P_/SE does not have access point
+
+and the stage destroyed that net's wires (``net1156``) and routed again, as it
+is written to. The second route went 2,103, 1,185, 1,163, 975 and then stayed at
+959 violations for the remaining 60 of its 64 passes (354 shorts, 288 end-of-line
+keep-outs, 212 metal spacing, most of them on M2 and M3 around nets such as
+``old_load[8]`` and ``old_load[16]``). Extracted, that layout read +7.7 ps setup
+and +4.8 ps hold with 2 slew violations, but the stage wrote it as ``eco.odb``
+regardless, and the later stages took it up to a sign-off run, which was
+stopped. The stage now fails when its route leaves any violation
+(``check_route`` in ``flow/crd_engine/eco.tcl``). Run on this route's report, the
+check fails with ``eco: detailed route left 959 violations``, and it passes on an
+empty report.
+
+Where the 959 violations come from was not found in this session. For the sign-off
+below, ``eco.odb`` was made a copy of ``routed.odb`` by hand, so the engine is signed
+off without the ECO's repair, at its extracted -22.2 ps.

@@ -6,6 +6,19 @@
 source flow/lib/setup.tcl
 source flow/lib/clock_branches.tcl
 read_db $build/routed.odb
+
+# A reroute that ends with violations is no ECO. In engine-eco-6 the second route, after a
+# DRT-1231 stop, stayed at 959 violations from its fifth pass to its last.
+proc check_route {} {
+  global build
+  set channel [open $build/eco_drc.rpt]
+  set violations [regexp -all {violation type:} [read $channel]]
+  close $channel
+  if {$violations > 0} {
+    error "eco: detailed route left $violations violations (eco_drc.rpt)"
+  }
+}
+
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -56,6 +69,7 @@ if {[llength $moves]} {
   }
   global_route -end_incremental
   detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+  check_route
 }
 
 # Repair with extracted parasitics
@@ -222,6 +236,8 @@ for {set attempt 1} {1} {incr attempt} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+check_route
 
 write_stage eco
 
