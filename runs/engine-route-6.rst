@@ -125,3 +125,49 @@ empty report.
 Where the 959 violations come from was not found in this session. For the sign-off
 below, ``eco.odb`` was made a copy of ``routed.odb`` by hand, so the engine is signed
 off without the ECO's repair, at its extracted -22.2 ps.
+
+Layout
+------
+
+.. image:: ../doc/images/crd_engine_routed.png
+
+The routed engine with its fillers, drawn by ``scripts/layout_picture.py`` from
+``final.def``: the ten register files in two rows of five along the edge away from
+the spine, the lanes and rotator in the band toward the spine edge.
+
+Sign-off
+--------
+
+``signoff run signoff/crd_engine.toml -j 10``, every mode at the slow, typical and
+fast corners, on the routed database without the ECO (34 min):
+
+::
+
+    SIGNOFF FAIL crd_engine (not signed off): 24 passed; failed: clocks, record;
+      open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+    fail setup/func/SS: -0.02219 ns (at least 0), g_check_memory[2].u_sram.u_macro/rdata_out[16]
+      to g_lane[16].u_lane.q_value_q[1]$_SDFF_PN1_/D; 18 of 14538 endpoints miss, by 0.172 ns in all
+    fail slew/func/SS: 4 pins over; worst g_record_gate[8].g_direct.u_old_gate.u_icg/ENA 0.3349 ns
+    fail drop/VDD: 0.95886 % (at most 0.4), 6.71 mV at g_llr_memory
+    fail pending/*: nothing fails under the pending row crd_engine:clocks: remove the row
+
+Equivalence, the gate-level runs, DRC, LVS, routing, power, crossings, mutants,
+coverage, bench and the constraint checks passed. Against ``engine-route-4``:
+
+=================== ===================== =====================
+figure              ``engine-route-4``    ``engine-route-6``
+=================== ===================== =====================
+setup (SS)          -65.6 ps, 143 ends    -22.2 ps, 18 ends
+hold (FF)           -12.8 ps, 95 ends     +9.0 ps
+slew over 320 ps    136 pins (SS)         4 (SS), 2 (FF)
+clock pin slew      62.0 ps (TT)          meets 60 ps
+equivalence         failed                passed
+gate-level runs     failed                passed
+cell area           6,604.8 um2           6,785.2 um2
+power (workload)    84.6 mW               85.1 mW
+=================== ===================== =====================
+
+The clocks check failed only on its pending row, which has been removed. The
+record check failed because ``runs/signoff.csv`` still holds the figures of
+``engine-route-4``: this run was not made with ``--record``. The static drop
+(0.96% VDD, 0.93% VSS) is unchanged against the 0.4% share.

@@ -17,7 +17,10 @@ after repair (extracted, estimated on the changed nets), and 18 is the router's
 count when the run was stopped. For ``engine-route-5`` the timing is the flow's estimate
 after repair at global route, and 15 is the router's count after its ninth pass, when
 the runs ended. For ``top-route-4`` the timing is the flow's estimate after repair at
-global route.
+global route. For ``engine-route-6`` the timing is sign-off's (extracted, without the
+ECO; hold at the fast corner) and the DRC count is the router's. For ``top-clock-2``
+the timing is the flow's estimate at global route after setup repair, with hold
+before repair, in a trial whose hold repair was stopped.
 
 ================ ============ ========== ========= ========= ======== ===== ========= ==========================
 run              stage        WNS (ps)   TNS (ns)  hold (ps) overflow DRC   area um2  record
@@ -48,6 +51,8 @@ top-route-3      routed       -110.7     -8.25     -43.6     0        0     n/r 
 top-ir-own       own IR       n/a        n/a       n/a       n/a      n/a   n/a       ``top-ir-own.rst``
 engine-route-5   global route +34.7      0.0       +13.8     0        15    n/r       ``engine-route-5.rst``
 top-route-4      global route -115.3     -8.70     -73.9     0        n/a   n/r       ``top-route-4.rst``
+engine-route-6   routed       -22.2      -0.17     +9.0      0        0     n/r       ``engine-route-6.rst``
+top-clock-2      global route -45.3      -0.24     -77.7     0        n/a   n/r       ``top-clock-2.rst``
 ================ ============ ========== ========= ========= ======== ===== ========= ==========================
 
 n/r: not recorded for that run. n/a: does not apply.

@@ -34,17 +34,18 @@ passed bench, equivalence, coverage and gate-level runs, with setup 110.7 ps
 short on `res_ready` and hold 43.6 ps short on scan inputs; its DRC, LVS and
 mutant checks were not run on that layout.
 
-Both levels have since been built again from this repository with the fixes
-that those reports called for: repair margins at the engine's global route, the
-result ports grouped around `res_ready`, and the shift exception on the reset
-synchronizer. The engine (`engine-route-5`) reached global route with +34.7 ps
-setup and +13.8 ps hold in the flow's estimate and no overflow, and its detailed
-route was at 15 violations after nine passes when the session's runs ended.
-The top (`top-route-4`) was placed and balanced, with `res_ready` meeting by
-7.5 ps at placement, and its global-route stage ended after 3 h 7 min with setup
--115.3 ps and hold -73.9 ps in the flow's estimate, limited by the port
-branch's leaves and by hold repair that routes again after every buffer; it was
-not routed in detail. Neither rebuilt layout has been through sign-off.
+The engine has since been built again from this repository (`engine-route-6`).
+With its record field clock gates spread after the tree, its detailed route
+converged in nine passes (2 h 06 min), and its full `signoff run` passed 24
+checks, among them equivalence, gate-level runs, DRC, LVS, routing, power,
+crossings, mutants and coverage. Open there: setup -22.2 ps on 18 endpoints,
+6 pins over the slew limit, the static drop (0.96% against 0.4%), and the record
+check, since that run was not made with `--record`. Its ECO stage's reroute
+stayed at 959 violations and was not used; the stage now fails on such a route.
+The top was taken to global route only, in trials (`top-clock-2`): the balance
+stage now settles, and moving three clock gates up the tree raised hold before
+repair from -139.7 to -73.6 ps, but hold repair at global route still stalls. The
+top has no routed layout of this release.
 
 **RTL freeze** is declared at this release. No report, review or failing test
 calls for a further RTL change: the `res_ready` miss is a placement matter, and
@@ -79,7 +80,7 @@ below names the run record in `runs/` that made it.
 | power at the workload, estimate at placement | (for the grid) | 463 mW at TT, 3.2 W/mm2 | `power-estimate-1` |
 | static IR, top share / engine share | 2.0% / 0.4% | top 5.82% VDD, 4.65% VSS at the engines' single nodes (sign-off); 1.31% over cells and 2.15% over the engines on VDD with their current spread (own check); engine 0.96% VDD, 0.93% VSS | `top-route-3`, `top-ir-own`, `engine-route-4` |
 | top port register skew | 30 ps from the mean (sign-off's bar 47 ps) | 49.1 ps at the slow corner (82 of 650 over), 55.0 ps at the fast corner (3 over) | `top-route-3` |
-| engine timing, sign-off, extracted | 0 | setup -65.6 ps (143 endpoints), hold -12.8 ps (95) after the ECO stage | `engine-route-4` |
+| engine timing, sign-off, extracted | 0 | setup -22.2 ps (18 endpoints), hold +9.0 ps, without the ECO stage | `engine-route-6` |
 | top routing | no overflow, no violations | 0 overflowed edges (31,592 with the 24 um hub); 0 violations after 5 passes; sign-off LVS passes | `top-route-2`, `top-route-1` |
 | top timing, sign-off, extracted | 0 | setup -110.7 ps (132 endpoints, `res_ready`); hold -8.8 ps (SS) and -43.6 ps (FF, 61 endpoints, scan inputs) | `top-route-3` |
 | top flat timing, routed both levels | -47 ps | not measured | open |
