@@ -95,8 +95,8 @@ build/%/global_route.odb: build/%/repaired.odb $(call stamp,flow/lib/route.tcl)
 build/%/routed.odb: build/%/global_route.odb $(call stamp,flow/lib/detail_route.tcl)
 	$(call run_stage,$*,openroad -no_init -exit flow/lib/detail_route.tcl,detail_route)
 
-build/%/eco.odb: build/%/routed.odb $(call stamp,flow/lib/eco.tcl)
-	$(call run_stage,$*,env CORNERS="SS FF" openroad -no_init -exit flow/lib/eco.tcl,eco)
+build/%/eco.odb: build/%/routed.odb $(call stamp,flow/lib/eco.tcl flow/lib/eco.sh)
+	$(call run_stage,$*,flow/lib/eco.sh,eco)
 
 build/crd_engine/eco.odb: $(call stamp,flow/crd_engine/eco.tcl flow/lib/clock_branches.tcl)
 build/crd_engine/clock.odb: $(call stamp,flow/lib/clock_branches.tcl)

@@ -6,6 +6,13 @@
 source flow/lib/setup.tcl
 source flow/lib/clock_branches.tcl
 read_db $build/routed.odb
+set access_file $build/eco_access_nets.txt
+set access_nets {}
+if {[file exists $access_file]} {
+  set channel [open $access_file]
+  set access_nets [split [string trim [read $channel]] \n]
+  close $channel
+}
 
 # A reroute that ends with violations is no ECO. In engine-eco-6 the second route, after a
 # DRT-1231 stop, stayed at 959 violations from its fifth pass to its last.
@@ -204,37 +211,47 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
+# Nets whose pins lost access in an earlier attempt of this stage (see Detailed route)
+foreach name $access_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    puts "eco: no pin access on $name in an earlier attempt, routing it again"
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
 puts "eco: $rerouted routed nets to route again"
 global_route -end_incremental
 
 # Detailed route
 # A pin on an untouched net can lose its last access point to a new neighbour, and the router
-# then stops with DRT-1231. We destroy the wires of each net it names and route again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message]
-  set router_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set stuck {}
+# then stops with DRT-1231. A second detailed_route in the same session, after destroying the
+# named net's wires, stayed at 959 violations in engine-eco-6, so the stage lists each such
+# net in eco_access_nets.txt and fails; flow/lib/eco.sh then runs the stage again from the
+# routed database, and this session destroys the listed nets' wires before the incremental
+# route (above).
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message]
+set router_log [utl::teeStringEnd]
+if {$failed} {
+  set stuck $access_nets
   foreach {-> pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $router_log] {
     set inst [$block findInst [file dirname $pin_name]]
     if {$inst eq "NULL"} {
       continue
     }
     set net [[$inst findITerm [file tail $pin_name]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      dict set stuck $net 1
+    if {$net ne "NULL" && [lsearch -exact $stuck [$net getName]] < 0} {
+      lappend stuck [$net getName]
     }
   }
-  if {$attempt == 3 || ![dict size $stuck]} {
-    error "eco: detailed route failed: $message"
+  if {[llength $stuck] > [llength $access_nets]} {
+    set channel [open $access_file w]
+    puts $channel [join $stuck \n]
+    close $channel
+    error "eco: no pin access on [lrange $stuck [llength $access_nets] end]; listed in $access_file for the next attempt"
   }
-  foreach net [dict keys $stuck] {
-    puts "eco: no pin access on [$net getName], routing it again"
-    odb::dbWire_destroy [$net getWire]
-  }
+  error "eco: detailed route failed: $message"
 }
 
 check_route
