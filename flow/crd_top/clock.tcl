@@ -243,6 +243,57 @@ clock_tree_synthesis -clk_nets [join [lsort -unique $tree_nets]] -root_buf BUFx1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# TAP leaves
+# The builder ends tap_tck's H-tree at sub-regions of up to 15 sinks without leaf clusters,
+# so each BUFx8 of its last level drove 11 to 20 of the TAP data register's bits, which lie
+# along 185 um of the spine; 105 of its clock pins read over 60 ps of slew at the slow corner
+# (runs/top-clock-2.rst). Each such net is split along x into groups of at most six
+# registers, each behind a BUFx4 at its group's centre; the negative-edge branch's inverter
+# stays on the net.
+proc split_tap_leaves {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {![string match clknet_*tap_tck [$net getName]]} {
+      continue
+    }
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend registers [list $x $iterm]
+      }
+    }
+    set count [llength $registers]
+    if {$count <= $limit} {
+      continue
+    }
+    set groups [expr {($count + $limit - 1) / $limit}]
+    set registers [lsort -integer -index 0 $registers]
+    for {set group 0} {$group < $groups} {incr group} {
+      set first [expr {$group * $count / $groups}]
+      set last [expr {($group + 1) * $count / $groups - 1}]
+      set iterms [lmap entry [lrange $registers $first $last] {lindex $entry 1}]
+      lassign [centre $iterms] x y
+      set name tap_leaf_[incr split]
+      set buffer [add_buffer ${name}_buffer BUFx4_ASAP7_75t_L $x $y]
+      [$buffer findITerm A] connect $net
+      set leaf [add_net ${name}_net]
+      [$buffer findITerm Y] connect $leaf
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+    }
+  }
+  puts "clock: $split TAP leaf buffers"
+  sta::network_changed_non_sdc
+  sta::find_timing
+}
+split_tap_leaves 6
+detailed_placement
+estimate_parasitics -placement
+
 # Balance
 # Every top register and every engine's internal flops should see one arrival. The engine view
 # gives its clock insertion, so each tap is first delayed to bring its engines level with those

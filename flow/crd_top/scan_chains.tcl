@@ -169,6 +169,38 @@ dict for {root members} $by_clock {
     dict set clock_of [lindex $member 1] $root
   }
 }
+
+# Chain ends
+# Each chain ends on the core flop nearest its scan_out port, chosen before the pieces are cut,
+# cheapest pairs first. The ports of the eastern columns stand far from the hub, and a chain
+# that ended on a hub piece's flop gave its port up to 450 ps of wire: top-route-7's global
+# route read scan_out[60] at -78 ps against the half period that the port keeps outside in
+# mission mode too. The flop before it is a scan path of a whole period in shift only.
+set end_pairs {}
+for {set k 0} {$k < $top_chains} {incr k} {
+  set port_box [[$block findBTerm "scan_out\[$k\]"] getBBox]
+  set port_x [$port_box xCenter]
+  set port_y [$port_box yCenter]
+  foreach inst $flops {
+    if {[dict get $clock_of $inst] ne "core_clk" || [string match *stage?_q* [$inst getName]]} {
+      continue
+    }
+    lassign [center $inst] x y
+    lappend end_pairs [list [expr {abs($x - $port_x) + abs($y - $port_y)}] $k $inst]
+  }
+}
+set end_flop [dict create]
+set end_taken [dict create]
+foreach pair [lsort -integer -index 0 $end_pairs] {
+  lassign $pair distance k inst
+  if {[dict exists $end_flop $k] || [dict exists $end_taken $inst]} {
+    continue
+  }
+  dict set end_flop $k $inst
+  dict set end_taken $inst 1
+}
+unset end_pairs
+set flops [lmap inst $flops {if {[dict exists $end_taken $inst]} continue; set inst}]
 set count [llength $flops]
 
 # Segments and their places
@@ -242,8 +274,8 @@ for {set k 0} {$k < $top_chains} {incr k} {
     set members [lreverse $members]
   }
 
-  # The flop nearest the port ends the chain, among those on the clock of the segment's end,
-  # since scan_out keeps half the core period outside in mission mode too.
+  # The flop nearest the port ends the segment, among those on the clock of the segment's end,
+  # ahead of the chain's end flop.
   set last_index [expr {[llength $members] - 1}]
   set last_clock [dict get $clock_of [lindex $members end]]
   set best_index $last_index
@@ -263,6 +295,13 @@ for {set k 0} {$k < $top_chains} {incr k} {
   set nearest [lindex $members $best_index]
   set members [lreplace $members $best_index $best_index]
   lappend members $nearest
+  # A segment that ends on fabric flops leaves through the output latch below, and its core end
+  # flop goes first instead, so that the chain changes clock once.
+  if {$last_clock eq "core_clk"} {
+    lappend members [dict get $end_flop $k]
+  } else {
+    set members [linsert $members 0 [dict get $end_flop $k]]
+  }
 
   # A synchronizer's first stage must not drive the port or a crossing, so it trades places
   # with the flop before it.

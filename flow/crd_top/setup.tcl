@@ -43,3 +43,21 @@ set hold_repair_stages {global_route}
 set route_setup_margin 15
 set route_hold_margin 10
 set route_slew_margin 20
+
+# Hold repair at global route may use the kit's delay cells. The link inputs' minimum delay is
+# 0 from the registers' mean arrival, so the link input registers need up to 70 ps on their
+# inputs at the slow corner's hold check (runs/top-clock-2.rst). In plain BUFx2 that was
+# about 2,500 buffers; once they made some routing cells overflow, each incremental route
+# searched the overflowed cells and the repair stalled. Only hold repair frees them; every
+# other step keeps the kit's bar on *xp* cells.
+set hold_buffer_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Hold is repaired first on placement parasitics (flow/lib/route.tcl), with this margin for the
+# clock nets' difference from their global routes.
+set route_placement_hold_margin 15
+
+# Hold repair at global route may not cost setup at the top. res_ready's budget (612 ps of 941
+# outside, minimum 0) leaves its 128 result registers less than the hold padding that the
+# repair wants: allowed to break setup, it put a 95 ps delay cell on the port, and setup fell
+# from -86 to -238 ps (runs/top-route-7.rst). Hold misses that remain are reported.
+set route_hold_keep_setup 1

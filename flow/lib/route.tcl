@@ -27,8 +27,49 @@ set setup_margin [expr {[info exists route_setup_margin] ? $route_setup_margin :
 set hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : 5}]
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-if {![info exists hold_repair_stages] || "global_route" in $hold_repair_stages} {
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+# A level may free delay cells for hold repair alone: the repair takes the buffer of most
+# delay per area, so each one then stands for two or three plain buffers.
+proc repair_hold {margin {setup_violations allow}} {
+  global hold_buffer_cells
+  if {[info exists hold_buffer_cells]} {
+    unset_dont_use $hold_buffer_cells
+  }
+  set allow [expr {$setup_violations eq "allow" ? "-allow_setup_violations" : ""}]
+  repair_timing -hold -hold_margin $margin {*}$allow
+  if {[info exists hold_buffer_cells]} {
+    set_dont_use $hold_buffer_cells
+  }
+}
+
+set repair_hold_here [expr {![info exists hold_repair_stages] || "global_route" in $hold_repair_stages}]
+if {$repair_hold_here && [info exists route_placement_hold_margin]} {
+  # Hold repair on placement parasitics first, where a level asks for it. With the global
+  # routes' parasitics every inserted buffer routes its nets again over the whole grid, which
+  # at the top took minutes a buffer once some cells overflowed (runs/top-route-7.rst). The
+  # clock nets are estimated on M5, as the tree was built, and the margin covers the
+  # difference from their global routes; a second repair on the global routes follows. This
+  # pass may not cost setup: with that allowed, a trial put a 95 ps delay cell on res_ready,
+  # and setup at global route fell from -86 to -238 ps.
+  global_route -start_incremental
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "route: hold on placement parasitics"
+  report_worst_slack -min
+  report_tns -min
+  repair_hold $route_placement_hold_margin keep_setup
+  detailed_placement
+  global_connect
+  global_route -end_incremental -congestion_report_file $build/congestion_hold.rpt
+  estimate_parasitics -global_routing
+  puts "route: after hold repair on placement parasitics, with the global routes"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
+# A level may keep setup in this pass too, where an input's hold and setup windows meet.
+if {$repair_hold_here} {
+  repair_hold $hold_margin [expr {[info exists route_hold_keep_setup] ? "keep_setup" : "allow"}]
 }
 global_route -start_incremental
 detailed_placement
