@@ -540,8 +540,14 @@ The tester reads every ``scan_out`` on core_clk, and in shift the two clocks may
 arrive up to 1 ns apart. A chain that ends on a fabric flop therefore leaves
 through a latch on core_clk that is open while the clock is high, placed at the
 port. It holds the fabric flop's bit until the core edge, which gives the port
-the hold margin that a direct path would lack. In each segment the flop nearest
-the port is the last, so that the port path stays short in every mode. A
+the hold margin that a direct path would lack. Every other chain ends on a core
+flop chosen for it before the top's flops are cut into segments: the core flop
+nearest its port, chosen for all 64 chains together, nearest pairs first. The
+ports of the eastern columns lie up to 430 um east of the hub, whose segments most
+chains carry, and ``scan_out`` keeps half the core period outside in mission mode
+too, so the long hop falls on the end flop's scan input instead, which has a whole
+period in shift. A chain whose segment ends on fabric flops
+starts its segment with its end flop, so that it changes clock once. A
 synchronizer's first stage never ends a chain or drives a crossing.
 
 Resets

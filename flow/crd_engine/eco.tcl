@@ -5,6 +5,7 @@
 # database whose tree already meets the rule it changes nothing.
 source flow/lib/setup.tcl
 source flow/lib/clock_branches.tcl
+source flow/crd_engine/slew_swap.tcl
 read_db $build/routed.odb
 set access_file $build/eco_access_nets.txt
 set access_nets {}
@@ -262,3 +263,6 @@ write_stage eco
 read_extracted $build/eco.odb
 report_repair "rerouted, extracted"
 puts "eco: clock pin slew [get_property $slow_clock_pin slew_max] ps"
+
+# Pins still just over the slew limit get a faster driver of the same footprint
+finish_slew_swap
