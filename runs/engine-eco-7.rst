@@ -54,3 +54,21 @@ them at both corners and called the stage's own ``finish_slew_swap``: one driver
 0 slew and 0 capacitance violations after it, setup +7.7 ps and hold +4.8 ps
 unchanged. The final database, GDS and the three views were made again from it,
 each view in a session of its own.
+
+Sign-off after the swap
+-----------------------
+
+``signoff run signoff/crd_engine.toml -j 6 --record`` on the final database made
+from the swapped ``eco.odb`` (about 48 min, beside the top's detailed route):
+
+::
+
+    SIGNOFF OPEN crd_engine (not signed off): 27 passed; open: ir;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+electrical and slack passed (setup +7.7 ps, hold +4.8 ps, extracted, every mode
+and corner). The only open item is the static drop, 0.959% on VDD and 0.929% on
+VSS against the engine's 0.4% share, worst at the LLR register files
+(``g_llr_memory[4]`` and ``[6]``). The figures are in ``runs/signoff.csv``. The
+three views made from this database have the same content (md5) as those made
+before the swap.

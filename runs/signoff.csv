@@ -7,15 +7,15 @@ crd_engine,bench_idle_load_cycles,180
 crd_engine,bench_result_latency_cycles,464
 crd_engine,bench_steady_end_ns,3518.5
 crd_engine,bench_steady_start_ns,1102
-crd_engine,cell_area_um2,6604.84
+crd_engine,cell_area_um2,6788.59
 crd_engine,core_area_um2,14113.4
 crd_engine,die_area_um2,14631.3
 crd_engine,excepted_endpoints,0
 crd_engine,exceptions,6
-crd_engine,hold_slack_ns,-0.012845
+crd_engine,hold_slack_ns,0.004823
 crd_engine,period_ns,0.941
-crd_engine,power_mw,84.6488
-crd_engine,setup_slack_ns,-0.065585
+crd_engine,power_mw,85.0584
+crd_engine,setup_slack_ns,0.007683
 crd_engine,synth_cells,41131
 crd_engine,timed_endpoints,43902
-crd_engine,wire_length_um,490848
+crd_engine,wire_length_um,498257
