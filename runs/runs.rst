@@ -20,7 +20,10 @@ the runs ended. For ``top-route-4`` the timing is the flow's estimate after repa
 global route. For ``engine-route-6`` the timing is sign-off's (extracted, without the
 ECO; hold at the fast corner) and the DRC count is the router's. For ``top-clock-2``
 the timing is the flow's estimate at global route after setup repair, with hold
-before repair, in a trial whose hold repair was stopped.
+before repair, in a trial whose hold repair was stopped. For ``engine-eco-7`` the
+timing is sign-off's (extracted, every mode and corner) and the DRC count the
+router's; sign-off's ``drc`` passed. For ``top-route-7`` the timing is the flow's
+estimate at the end of the global route stage, and the DRC count the router's.
 
 ================ ============ ========== ========= ========= ======== ===== ========= ==========================
 run              stage        WNS (ps)   TNS (ns)  hold (ps) overflow DRC   area um2  record
@@ -53,6 +56,8 @@ engine-route-5   global route +34.7      0.0       +13.8     0        15    n/r 
 top-route-4      global route -115.3     -8.70     -73.9     0        n/a   n/r       ``top-route-4.rst``
 engine-route-6   routed       -22.2      -0.17     +9.0      0        0     n/r       ``engine-route-6.rst``
 top-clock-2      global route -45.3      -0.24     -77.7     0        n/a   n/r       ``top-clock-2.rst``
+engine-eco-7     routed ECO   +7.7       0.0       +4.8      n/a      0     n/r       ``engine-eco-7.rst``
+top-route-7      routed       -24.6      -1.68     +6.6      0        0     n/r       ``top-route-7.rst``
 ================ ============ ========== ========= ========= ======== ===== ========= ==========================
 
 n/r: not recorded for that run. n/a: does not apply.

@@ -90,3 +90,57 @@ The worst setup endpoints after the stage are the link input registers
 delay cells: with 612 ps of the period outside at most and 0 at least, each input's
 window is as narrow as ``res_ready``'s, and the delay cells, about three times slower at
 the slow corner than at the fast one, take from setup what they give hold.
+
+Detailed route
+--------------
+
+Nine threads, from the global route above: 11,367, 1,508, 947, 18 and 0 violations in
+1 h 21 min of routing (1 h 24 min for the stage), peak 17.5 GB, 573,124 um of wire.
+The ECO stage has nothing of the top's own and copies the routed database; the final
+database and the GDS, with the eight engines merged from the engine's final GDS
+(``engine-eco-7``, after its threshold swap), followed in two minutes.
+
+.. image:: ../doc/images/crd_top_routed.png
+
+The routed top drawn by ``scripts/layout_picture.py`` from ``final.def`` with the
+engine's abstract: the hub on the west, the spine between the two rows of four
+engines, and the channels between the columns.
+
+Own static drop
+---------------
+
+``make ir-top IR_ODB=build/crd_top/final.odb`` on this layout, with the workload's
+activity made again (``build/power/top.activity``), each engine's 85.058 mW spread
+over its 2,420 supply pin nodes a net, the top's cells at 15.128 mW, and the bumps
+of ``signoff/crd_top.power.toml``:
+
+::
+
+    ir_top VDD cells   drop   9.22 mV  1.32% limit 2.00% PASS
+    ir_top VDD engines drop  15.12 mV  2.16% limit 2.00% FAIL (u_engine_3_sink_VDD_326 at 555.4440 253.0770)
+    ir_top VSS cells   drop   4.45 mV  0.64% limit 2.00% PASS
+    ir_top VSS engines drop   8.22 mV  1.17% limit 2.00% PASS
+
+The worst node is again at the east end of engine 3, as in ``top-ir-own``
+(1.31% and 2.15% on VDD there).
+
+Port registers' clock
+---------------------
+
+``scripts/port_clock.tcl`` (``make port-clock-top CLOCK_STAGE=final``) with the
+sign-off run's extracted slow-corner parasitics. The script followed only BUF cells
+from an input to its register, so with the hold repair's HB cells on the link
+inputs it first found 131 port registers; it now follows HB cells too, and finds
+the 580:
+
+::
+
+    group (ps)                         count      min     max    mean    skew
+    core_clk registers                  5855    394.0   482.4   444.6    88.4
+    link port registers                  580    394.0   456.7   428.5    62.7
+    port_clock FAIL: link port register skew 62.7 ps, limit 20.0
+    port_clock FAIL: link port registers at most 50.6 ps off the mean register arrival, limit 30.0
+    port_clock PASS: column 0 spine registers -12.4 ps from its engines' flops, limit 30.0
+    port_clock PASS: column 1 spine registers -13.2 ps from its engines' flops, limit 30.0
+    port_clock PASS: column 2 spine registers -26.7 ps from its engines' flops, limit 30.0
+    port_clock PASS: column 3 spine registers -23.9 ps from its engines' flops, limit 30.0

@@ -83,8 +83,9 @@ proc is_repeater {inst} {
 }
 
 # Link port registers
-# A register counts when its D comes from a snap_ or res_ input through buffers only, or its
-# output reaches a snap_ or res_ output through buffers and inverters. Inverters are allowed on
+# A register counts when its D comes from a snap_ or res_ input through buffers only (hold
+# repair's HB delay cells among them), or its output reaches a snap_ or res_ output through
+# buffers and inverters. Inverters are allowed on
 # the output side because the scan flops have only QN.
 set port_registers {}
 foreach bterm [$block getBTerms] {
@@ -101,7 +102,7 @@ foreach bterm [$block getBTerms] {
         if {$input && [$iterm isInputSignal]} {
           if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} {
             dict set port_registers [$inst getName] $inst
-          } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+          } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
             lappend next [[$inst findITerm Y] getNet]
           }
         } elseif {!$input && [$iterm isOutputSignal]} {

@@ -10,12 +10,11 @@ decisions return to the frame merger. It runs at 1.0625 GHz in ASAP7, with 80
 register-file macros, an AHB-Lite port for configuration and counters, and a
 TAP for memory BIST and scan setup.
 
-![crd_top after placement: west hub, spine and two rows of four engines](doc/images/crd_top_placed.png)
+![crd_top routed: west hub, spine and two rows of four engines](doc/images/crd_top_routed.png)
 
-The picture is the top after detailed placement with the eight engine
-abstracts from the routed engine (run `top-route-2` in `runs/`), drawn by
-`scripts/layout_picture.py`: the 50.76 um hub on the west, the spine and two rows
-of four engines.
+The picture is the routed top with the eight engine abstracts (run `top-route-7`
+in `runs/`), drawn by `scripts/layout_picture.py` from its final DEF: the
+50.76 um hub on the west, the spine and two rows of four engines.
 
 ## Status
 
@@ -25,31 +24,29 @@ Tcl flow that takes both levels from synthesis through scan, clock trees,
 routing, an ECO stage and GDS, with the project's own checks beside the sign-off
 command. It is **not signed off**.
 
-The sign-off figures below come from the layouts of `engine-route-4` and
-`top-route-3`. The engine's full `signoff run` (every mode and corner) passed 20
-checks there, among them equivalence, gate-level runs, DRC, LVS, routing, power,
-crossings, mutants and coverage, with setup (-65.6 ps), hold (-12.8 ps), slew,
-one clock pin and its static drop (0.96% against its 0.4% share) open. The top
-passed bench, equivalence, coverage and gate-level runs, with setup 110.7 ps
-short on `res_ready` and hold 43.6 ps short on scan inputs; its DRC, LVS and
-mutant checks were not run on that layout.
+Both levels were built again from this repository in this release and routed
+clean, and `signoff run` was run in full at each.
 
-The engine has since been built again from this repository (`engine-route-6`).
-With its record field clock gates spread after the tree, its detailed route
-converged in nine passes (2 h 06 min), and its full `signoff run` passed 24
-checks, among them equivalence, gate-level runs, DRC, LVS, routing, power,
-crossings, mutants and coverage. Open there: setup -22.2 ps on 18 endpoints,
-6 pins over the slew limit, the static drop (0.96% against 0.4%), and the record
-check, since that run was not made with `--record`. Its ECO stage's reroute
-stayed at 959 violations and was not used; the stage now fails on such a route.
-The top was taken to global route only, in trials (`top-clock-2`): the balance
-stage now settles, and moving three clock gates up the tree raised hold before
-repair from -139.7 to -73.6 ps, but hold repair at global route still stalls. The
-top has no routed layout of this release.
+The engine (`engine-route-6`, then its ECO stage in `engine-eco-7`) is **SIGNOFF
+OPEN** with 27 checks passed, among them equivalence, gate-level runs, DRC, LVS,
+routing, power, crossings, clocks, electrical, mutants and coverage, and timing
+met at every mode and corner (setup +7.7 ps, hold +4.8 ps, extracted). Only its
+static drop is open: 0.96% against its 0.4% share of the supply budget.
 
-**RTL freeze** is declared at this release. No report, review or failing test
-calls for a further RTL change: the `res_ready` miss is a placement matter, and
-the other open items are physical. The die is 561.384 um wide and 270.54 um
+The top (`top-route-7`) is routed with 0 violations on the engine's final views,
+with hold now repaired first on placement parasitics and then on the global
+routes (the repair on the global routes alone had stalled), the scan chains ending
+beside their ports and the TAP clock in leaves of six. Its full `signoff run`
+passed equivalence, gate-level runs, LVS, routing, power, crossings, coverage and
+bench; setup misses by 36.3 ps on 304 link input registers, whose inputs carry the
+hold delay that their 0 ps minimum input delay asks for, hold by 14.7 ps on 12
+engine scan inputs, and the `test_mode` net, which repair leaves alone, is 781 ps
+slow at the slow corner. The remaining items are in `signoff/pending`.
+
+**RTL freeze** was declared at the previous release and stands. No report, review
+or failing test of this release calls for an RTL change: the link input misses
+come from the hold padding inside the inputs' budget, and the other open items
+are physical. The die is 561.384 um wide and 270.54 um
 high (0.1519 mm2), with two rows of four 120.96 x 120.96 um engines, a
 50.76 um west hub, a 26.46 um spine and 8.208 um channels. Each engine's
 standard cells fill 52.3% of its area outside the macros at the start of
@@ -74,15 +71,15 @@ below names the run record in `runs/` that made it.
 | top cells, own logic | about 15,000 (limit 30,000 x 1.5) | 22,939 after synthesis | `top-route-1` |
 | engine flops | 7,000 | 6,856 | `engine-place-2` |
 | top flops | 6,000 | 6,076 | `top-place-1` |
-| scan chains | 64, at most 1,000 flops, within 10% | 64 of 950 to 951 flops, 67 latches; flush of 79,993 bits passes on the final netlists | `scan-1`, `top-route-3` |
-| engine routing | no overflow, no violations | 0 overflowed edges at global route; 0 violations after 8 passes of detailed routing; sign-off DRC and LVS pass | `engine-route-4` |
+| scan chains | 64, at most 1,000 flops, within 10% | 64 of 950 to 951 flops, 68 latches, each ending on the core flop nearest its port; flush of 79,993 bits passed on the final netlists of `top-route-3` | `top-route-7`, `scan-1`, `top-route-3` |
+| engine routing | no overflow, no violations | 0 overflowed edges at global route; 0 violations after 9 passes, and after the ECO's reroute; sign-off DRC and LVS pass | `engine-route-6`, `engine-eco-7` |
 | engine utilization outside the macros | 54% at start | 52.3% at the floorplan | `power-estimate-1` |
 | power at the workload, estimate at placement | (for the grid) | 463 mW at TT, 3.2 W/mm2 | `power-estimate-1` |
-| static IR, top share / engine share | 2.0% / 0.4% | top 5.82% VDD, 4.65% VSS at the engines' single nodes (sign-off); 1.31% over cells and 2.15% over the engines on VDD with their current spread (own check); engine 0.96% VDD, 0.93% VSS | `top-route-3`, `top-ir-own`, `engine-route-4` |
+| static IR, top share / engine share | 2.0% / 0.4% | top 5.85% VDD, 4.67% VSS at the engines' single nodes (sign-off); 1.32% over cells and 2.16% over the engines on VDD with their current spread (own check); engine 0.959% VDD, 0.929% VSS (sign-off) | `top-route-7`, `engine-eco-7` |
 | top port register skew | 30 ps from the mean (sign-off's bar 47 ps) | 49.1 ps at the slow corner (82 of 650 over), 55.0 ps at the fast corner (3 over) | `top-route-3` |
-| engine timing, sign-off, extracted | 0 | setup -22.2 ps (18 endpoints), hold +9.0 ps, without the ECO stage | `engine-route-6` |
-| top routing | no overflow, no violations | 0 overflowed edges (31,592 with the 24 um hub); 0 violations after 5 passes; sign-off LVS passes | `top-route-2`, `top-route-1` |
-| top timing, sign-off, extracted | 0 | setup -110.7 ps (132 endpoints, `res_ready`); hold -8.8 ps (SS) and -43.6 ps (FF, 61 endpoints, scan inputs) | `top-route-3` |
+| engine timing, sign-off, extracted | 0 | setup +7.7 ps, hold +4.8 ps, every mode and corner | `engine-eco-7` |
+| top routing | no overflow, no violations | 0 overflowed edges at the first global route; 0 violations after 5 passes of detailed routing; sign-off LVS passes | `top-route-7` |
+| top timing, sign-off, extracted | 0 | setup -36.3 ps (304 endpoints, link inputs); hold -14.7 ps (FF, 12 endpoints, engine scan inputs) | `top-route-7` |
 | top flat timing, routed both levels | -47 ps | not measured | open |
 
 Open items are listed in `signoff/pending` with their figures and causes, and
