@@ -144,3 +144,49 @@ the 580:
     port_clock PASS: column 1 spine registers -13.2 ps from its engines' flops, limit 30.0
     port_clock PASS: column 2 spine registers -26.7 ps from its engines' flops, limit 30.0
     port_clock PASS: column 3 spine registers -23.9 ps from its engines' flops, limit 30.0
+
+Sign-off
+--------
+
+``signoff run signoff/crd_top.toml -j 6`` on this layout, every mode at the slow,
+typical and fast corners, with the engine's views, LEF and GDS of ``engine-eco-7``.
+Passed: lock, design, size, structure, crossings, equiv, bench, coverage, placement,
+power, lvs, rtl, grid, parasitics, corners, gatesim, routing, exceptions,
+constrained, sdc and mutants. Not judged: antenna (the kit has none), rebuilt and
+frozen (nothing listed). Open, each with its pending row:
+
+* slack: setup -36.3 ps at the slow corner in func and bist, ``snap_data[28]`` to
+  ``u_link_input.data_q[28]``, 304 of 10,386 endpoints (2.60 ns in all); hold
+  -14.7 ps at the fast corner and -4.3 ps at typical, ``scan_in[27]`` to
+  ``u_engine_3/scan_in[3]`` (12 and 1 endpoints), in func, shift and bist.
+* electrical: 8 pins over the 320 ps slew limit at the slow corner, 4 at typical and
+  fast; the worst, 780.9 ps, on the ``test_mode`` net, which one INVx1 drives to all
+  eight engines and which the flow keeps unbuffered by name.
+* clocks: port register skew 51.0 ps at the slow corner on one of 650 registers
+  (``u_result.res_valid``, early) and 49.1 ps at the fast corner on 8 (against
+  47.05 ps); clock pin slew up to 84.3 ps at typical on 51 of 6,139 pins, the BIST
+  fail flags behind their clock gate. ``top-route-3`` had 82 registers over at the
+  slow corner and 155 pins over the slew bar.
+* ir: 5.85% on VDD and 4.67% on VSS, with each engine's current at one node (the
+  'tool:' row; the own check above spreads it).
+
+Failed: macros, since the top was made with ``engine-route-6``'s LEF and the
+ECO'd engine's LEF starts its ten obstruction rectangles at x 0.025 um instead of
+0.067 um. DRC was still running when this record was written.
+
+Flat timing
+-----------
+
+``make flat-timing`` (``scripts/flat_timing.tcl``, both levels' sign-off netlists
+and parasitics) was started beside the sign-off run; two of its sessions were
+stopped when memory ran short, and only func at the fast corner finished in this
+session:
+
+::
+
+    flat func fast setup_wns=0.000 setup_tns=0.000 setup_violations=0 hold_wns=-0.041 hold_tns=-2.276 hold_violations=130 (ns)
+
+Its worst hold paths end on the ``res_data`` output ports (-41.3 ps), whose
+capture clock the flat session reads at 324.4 ps against the sign-off run's mean
+of about 268 ps at that corner; why the two references differ was not looked at.
+The other five sessions were not run.
