@@ -172,7 +172,17 @@ frozen (nothing listed). Open, each with its pending row:
 
 Failed: macros, since the top was made with ``engine-route-6``'s LEF and the
 ECO'd engine's LEF starts its ten obstruction rectangles at x 0.025 um instead of
-0.067 um. DRC was still running when this record was written.
+0.067 um. DRC passed (320 of the die's 1,596 windows, 2 h 16 min into the run). The
+run ended
+
+::
+
+    SIGNOFF FAIL crd_top (not signed off): 23 passed; failed: macros, record;
+      open: ir, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+levels is open because the engine's own run is OPEN (its static drop); record
+failed because ``runs/signoff.csv`` has no row for crd_top yet, since the run was
+not made with ``--record``.
 
 Flat timing
 -----------

@@ -37,8 +37,8 @@ The top (`top-route-7`) is routed with 0 violations on the engine's final views,
 with hold now repaired first on placement parasitics and then on the global
 routes (the repair on the global routes alone had stalled), the scan chains ending
 beside their ports and the TAP clock in leaves of six. Its full `signoff run`
-passed equivalence, gate-level runs, LVS, routing, power, crossings, coverage and
-bench; setup misses by 36.3 ps on 304 link input registers, whose inputs carry the
+passed 23 checks, among them DRC, LVS, equivalence, gate-level runs, routing,
+power, crossings, mutants and coverage; setup misses by 36.3 ps on 304 link input registers, whose inputs carry the
 hold delay that their 0 ps minimum input delay asks for, hold by 14.7 ps on 12
 engine scan inputs, and the `test_mode` net, which repair leaves alone, is 781 ps
 slow at the slow corner. The remaining items are in `signoff/pending`.
@@ -78,7 +78,7 @@ below names the run record in `runs/` that made it.
 | static IR, top share / engine share | 2.0% / 0.4% | top 5.85% VDD, 4.67% VSS at the engines' single nodes (sign-off); 1.32% over cells and 2.16% over the engines on VDD with their current spread (own check); engine 0.959% VDD, 0.929% VSS (sign-off) | `top-route-7`, `engine-eco-7` |
 | top port register skew | 30 ps from the mean (sign-off's bar 47 ps) | 49.1 ps at the slow corner (82 of 650 over), 55.0 ps at the fast corner (3 over) | `top-route-3` |
 | engine timing, sign-off, extracted | 0 | setup +7.7 ps, hold +4.8 ps, every mode and corner | `engine-eco-7` |
-| top routing | no overflow, no violations | 0 overflowed edges at the first global route; 0 violations after 5 passes of detailed routing; sign-off LVS passes | `top-route-7` |
+| top routing | no overflow, no violations | 0 overflowed edges at the first global route; 0 violations after 5 passes of detailed routing; sign-off DRC and LVS pass | `top-route-7` |
 | top timing, sign-off, extracted | 0 | setup -36.3 ps (304 endpoints, link inputs); hold -14.7 ps (FF, 12 endpoints, engine scan inputs) | `top-route-7` |
 | top flat timing, routed both levels | -47 ps | not measured | open |
 
