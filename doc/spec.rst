@@ -704,6 +704,13 @@ drops add. The peak case is the workload: every engine iterating on worst-noise
 frames while the next snapshot loads. Each SRAM macro counts as 2 mW in this
 analysis.
 
+Sign-off reads the power of a macro from its Liberty, and the kit's fake register-file
+view charges 1.345 pJ on every edge of both clocks, which is about 6 mW a macro at
+1.0625 GHz. The sign-off configuration therefore points at a run-time copy of that view
+without its internal power groups (``scripts/macro_power_view.py``, ``make
+macro-views``) and adds 2 mW to each register file. The timing tables are the kit's.
+Sign-off runs before ``engine-ir-9`` read 6 mW a macro, 85.1 mW an engine.
+
 Power at the workload
 ---------------------
 
@@ -729,6 +736,22 @@ The engines carry 98% of the power, so the grid is sized for the engine's
 density. At TT the block draws 0.66 A, and over an engine the current density is
 56.6 mW / 0.7 V / 14,631 um2 = 5.5 uA/um2. Each bump of a rail serves 50 x 50 um,
 which is 14 mA over an engine.
+
+Engine grid
+-----------
+
+The engine's supply pins are its M6 straps, 0.288 um wide every 5.4 um, which the top's
+M7 straps cross. Below them run M5 straps every 2.7 um, and the M1 and M2 rails of the
+rows. The rails are the weak part. Each is 0.018 um wide, about 28 ohm/um for the pair,
+and a cell reaches the nearest M5 strap over a rail run and a stack of three single vias
+(V2 to V4, about 46 ohm). In ``engine-eco-7``, with M5 every 5.4 um, a register-file
+clock buffer (BUFx6f, 30 uW) at the end of a row beside a macro's keep-out dropped
+6.1 mV against the engine's 2.8 mV, while the lanes stayed under 2.7 mV. Halving the M5
+pitch halves the longest rail run and doubles the stacks, and those buffers now stand on
+a VDD strap. Over the macros the M5 straps are 0.216 um wide, since a macro's 2 mW comes
+up through two straps a net. A probe of this grid on the placement of ``engine-eco-7``,
+with sign-off's powers, read 0.28% on VDD and 0.23% on VSS against 0.87% and 0.90% for
+the old grid (run record ``engine-ir-9``).
 
 Top grid
 --------

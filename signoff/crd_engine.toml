@@ -48,16 +48,23 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# The register files count as 2 mW each in power and static drop, as the specification sets for
+# the drop analysis. The kit's fake Liberty charges 1.345 pJ on every edge of both clocks (about
+# 6 mW at 1.0625 GHz), so its run-time copy (make macro-views) drops the internal power groups.
+[power]
+macro_mw.fakeregfile_64x64 = 2.0
+macro_mw.fakeregfile_128x64 = 2.0
+
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+lib = { typical = "build/macros/fakeregfile_64x64.lib" }
 model = ["tb/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+lib = { typical = "build/macros/fakeregfile_128x64.lib" }
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[inserted]]

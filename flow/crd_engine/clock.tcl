@@ -96,6 +96,18 @@ set candidates [ungated_branches]
 # First pick: the branch 75 ps ahead of the mean, allowing about 25 ps for the new buffer and
 # its net. The pins are then measured and each buffer moves once to the branch that brings its
 # register file nearest to 50 ps ahead.
+# VDD strap columns on M5, where the register-file buffers stand
+set dbu [$block getDefUnits]
+set strap_columns {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach shape [$swire getWires] {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M5"} {
+      lappend strap_columns [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    }
+  }
+}
+set strap_columns [lsort -integer -unique $strap_columns]
+
 set buffers {}
 set index 0
 foreach macro $macros {
@@ -109,7 +121,18 @@ foreach macro $macros {
   foreach iterm $pins {
     $iterm connect $branch
   }
-  $buffer setLocation $pin_x $pin_y
+  # Each buffer draws about 30 uW. Legalized beside the clock pin, at the end of a row that the
+  # keep-out cuts, its rail reached a strap one way only, so it stands on the first VDD strap
+  # east of the pin.
+  set buffer_width [[$buffer getMaster] getWidth]
+  set buffer_x $pin_x
+  foreach column $strap_columns {
+    if {$column - $buffer_width / 2 >= $pin_x + round($macro_halo * $dbu)} {
+      set buffer_x [expr {$column - $buffer_width / 2}]
+      break
+    }
+  }
+  $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
   lappend buffers [list $buffer [lindex $pins 0] $pin_x $pin_y]
   incr index

@@ -14,6 +14,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 global_route
+check_trunk_layers
 estimate_parasitics -global_routing
 
 set block [ord::get_db_block]

@@ -181,6 +181,17 @@ for {set column 0} {$column < 4} {incr column} {
   }
 }
 
+# Trunk wiring
+# The trunk's segments run 130 um along the spine, where the link's wires crowd M4 and M6. At
+# the default width the router moved them between M2, M4 and M6 from one route to the next,
+# and the engine columns with them by up to 100 ps (runs/top-route-8.rst). Wide wires on M4
+# to M7 keep each segment's resistance low on whichever of those layers it takes. The widths
+# are entries of the kit's width tables, and wires that wide need 0.072 um of spacing.
+create_ndr -name clock_trunk -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 0.072}
+foreach name $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+
 # Hub and link branches
 # Both start from the root net. Their buffers stand on the spine's centre line west of the
 # engines, at the x of their sinks' centre.

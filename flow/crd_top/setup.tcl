@@ -63,3 +63,8 @@ set route_placement_hold_margin 15
 # repair wants: allowed to break setup, it put a 95 ps delay cell on the port, and setup fell
 # from -86 to -238 ps (runs/top-route-7.rst). Hold misses that remain are reported.
 set route_hold_keep_setup 1
+
+# Clock trunk nets, which the clock stage creates and gives a wide rule. The routing stages
+# stop where one of them runs on M2 or M3 for more than a few microns.
+set trunk_nets {clock_trunk_root clock_trunk_0 clock_trunk_1 clock_trunk_2}
+set trunk_low_layers {M1 M2 M3}

@@ -16,6 +16,26 @@ if {$tree_built} {
 
 write_abstract_lef -bloat_occupied_layers $build/$design.lef
 
+# Each obstruction covers the whole outline. The writer takes the extent of the shapes on the
+# layer, which moved by 0.04 um between two routes of the same floorplan, and the level above
+# must be built with the LEF that the block delivers.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set outline [format "RECT  %g %g %g %g ;" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+  [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+set channel [open $build/$design.lef]
+set lef [read $channel]
+close $channel
+set obs_start [string first "  OBS" $lef]
+set obs_end [string first "  END" $lef $obs_start]
+if {$obs_start < 0 || $obs_end < 0} {
+  error "no OBS section in $build/$design.lef"
+}
+set obs [regsub -all {RECT[^;]*;} [string range $lef $obs_start $obs_end] $outline]
+set channel [open $build/$design.lef w]
+puts -nonewline $channel "[string range $lef 0 [expr {$obs_start - 1}]]$obs[string range $lef [expr {$obs_end + 1}] end]"
+close $channel
+
 # The view leaves the port drivers to the level above.
 set_input_transition 0 [all_inputs]
 if {[string match final* $stage]} {

@@ -14,6 +14,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 pin_access
 global_route -congestion_report_file $build/congestion.rpt -verbose
+check_trunk_layers
 
 estimate_parasitics -global_routing
 report_tns
@@ -77,6 +78,7 @@ move_off_blocks
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
+check_trunk_layers
 
 estimate_parasitics -global_routing
 report_tns

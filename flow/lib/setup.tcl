@@ -164,3 +164,35 @@ proc move_off_blocks {} {
   }
   puts "flow: $moved cells moved off the hardened blocks"
 }
+
+# Guides of the clock trunk, by layer, from the last global route. A level that names its trunk
+# nets stops here where one of them runs on a low layer.
+proc check_trunk_layers {} {
+  global trunk_nets trunk_low_layers
+  if {![info exists trunk_nets]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set low {}
+  foreach name $trunk_nets {
+    set net [$block findNet $name]
+    set lengths {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
+    }
+    set text {}
+    dict for {layer length} $lengths {
+      set um [expr {double($length) / $dbu}]
+      append text [format " %s %.1f" $layer $um]
+      if {$layer in $trunk_low_layers && $um > 5.0} {
+        lappend low "$name [format %.1f $um] um on $layer"
+      }
+    }
+    puts "trunk guides: $name$text"
+  }
+  if {[llength $low]} {
+    error "clock trunk on low layers: [join $low {, }]"
+  }
+}
