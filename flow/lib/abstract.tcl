@@ -39,8 +39,15 @@ close $channel
 # The view leaves the port drivers to the level above.
 set_input_transition 0 [all_inputs]
 if {[string match final* $stage]} {
+  # The timer sees extracted parasitics only once they are read back from SPEF. Views
+  # written without that had the engine's clock tree paths at 157 to 216 ps at the slow
+  # corner, the arrivals of unloaded wires, against 212 to 328 ps with the wires.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $build/${design}_view_$corner.spef
+  write_spef $spef
+  read_spef $spef
+  report_parasitic_annotation
 } else {
   # Clock nets route on M4 to M6, as the tree was built; the platform's clock wire model reads
   # about 40 ps more insertion than the routed engine has.
