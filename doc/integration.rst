@@ -76,7 +76,14 @@ engines as the specification's section Power describes.
 Hand-off views
 ==============
 
-The hand-off views (GDS, netlists, the engine abstract with LEF and Liberty per
-corner, SPEF, the SDC of each mode, the scan definitions and the TAP sequences
-for BIST and scan setup) come from the routed layout, which this release does not
-reach yet. The constraints by mode are in ``constraints/``.
+The hand-off views come from the routed layouts: the GDS, netlists and DEF of each
+level (``make final-engine``, the top's ``final`` stage), the engine abstract
+(``make engine-views``), the SPEF of each corner from sign-off's extraction, the scan
+definitions (``make scan-view``) and the TAP sequences for BIST and scan setup
+(``make handoff-tap``). The constraints by mode are in ``constraints/``.
+
+The engine's LEF obstructs every layer that it uses over the whole outline, so it
+changes only with the pins and the outline. Its Liberty views are written one corner
+a session, from the routed engine with its extracted wires read back, and without a
+driving cell on the clock port, so that the clock tree paths they carry are those of
+the routed engine at that corner.

@@ -64,6 +64,10 @@ engine-eco-7     routed ECO   +7.7       0.0       +4.8      n/a      0     n/r 
 top-route-7      routed       -24.6      -1.68     +6.6      0        0     n/r       ``top-route-7.rst``
 top-route-8      global route -23.3      -0.92     -100.0    0        n/a   n/r       ``top-route-8.rst``
 top-eco-8        routed ECO   0          0.0       +5.4      n/a      0     n/r       ``top-eco-8.rst``
+engine-ir-9      engine IR    n/a        n/a       n/a       n/a      n/a   n/a       ``engine-ir-9.rst``
+engine-views-9   engine views n/a        n/a       n/a       n/a      n/a   n/a       ``engine-views-9.rst``
+engine-route-9   global route +23.7      0.0       -0.8      0        n/a   n/r       ``engine-route-9.rst``
+top-route-9      global route -17.4      -1.25     -2.8      0        n/a   n/r       ``top-route-9.rst``
 ================ ============ ========== ========= ========= ======== ===== ========= ==========================
 
 n/r: not recorded for that run. n/a: does not apply.
