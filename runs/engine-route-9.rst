@@ -1,0 +1,28 @@
+engine-route-9: the engine rebuilt with the denser grid
+=========================================================
+
+The engine built again from its floorplan (``build/engine9``, six threads a stage) with
+the grid of ``engine-ir-9``: M5 straps every 2.7 um in the core, 0.216 um wide over the
+register files, and the ten register-file clock buffers placed on the first VDD strap
+east of their macro's clock pin. The RTL, the synthesized netlist and every other flow
+setting are those of ``engine-route-6``.
+
+After the clock stage the buffers lay 0.006 to 0.534 um from a strap's centre line, where
+``engine-eco-7`` had them at the row ends beside the keep-outs.
+
+Global route
+------------
+
+The straps take 17.7% of the M5 resource at global route (``GRT`` reports 358,228 of
+435,323 tracks left on M5). No edge overflowed, and M5 was the busiest layer at 44.3%.
+Before repair the slow corner read setup -141.0 ps (TNS -12.2 ns over 991 endpoints); repair
+resized 1,379 cells and inserted 166 buffers for setup and 2,910 hold buffers, and the stage
+ended at setup +23.7 ps (TNS 0) and hold -0.8 ps with the global routes' parasitics.
+
+Detailed route
+--------------
+
+Detailed routing started at 04:36 on six threads beside the top's. Its first passes went
+37,757, 11,739, 10,686 and 1,089 violations (``engine-route-6``: 31,559, 7,896, 7,304,
+539). The pass counts after that, the ECO stage, the views and the engine's sign-off are
+not in this record.

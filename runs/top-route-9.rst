@@ -1,0 +1,62 @@
+top-route-9: the top rebuilt with a wide rule on its clock trunk and the corrected engine views
+===============================================================================================
+
+The top built again from its floorplan (``build/top9``, eight threads a stage, nine for
+detailed routing and the ECO) with the engine of ``engine-eco-7``: its LEF with the
+obstructions over the whole outline, and its timing views written with the extracted
+wires (``engine-views-9``). The clock stage gives the four trunk nets a non-default rule
+(0.12 um on M4 and M5, 0.16 um on M6 and M7, 0.072 um spacing, entries of the kit's
+width tables), and the balance and routing stages stop if a trunk net runs on M1 to M3
+for more than 5 um.
+
+A first start, before the views were corrected, got through global route and was stopped
+in detailed routing once the views were found wrong; the figures below are from the
+second start, from the clock stage.
+
+Trunk and balance
+-----------------
+
+Every global route of the run put the trunk segments on M4, with the same lengths in the
+balance stage's first route and in the routing stage's last:
+
+::
+
+    trunk guides: clock_trunk_0 M4 135.7 M3 1.7 M2 1.7 M1 1.7 M5 2.3
+    trunk guides: clock_trunk_1 M4 132.8 M3 1.7 M2 1.7 M1 1.7
+    trunk guides: clock_trunk_2 M1 1.1 M2 1.1 M3 1.1 M4 132.2
+
+The balance converged in four rounds. With the corrected views the engines' flops sit
+about 70 ps later than before, so every branch of the top carries more padding:
+
+==================== =================== ===================
+branch (slow corner) before balance      after four rounds
+==================== =================== ===================
+engines, column 0    562.0 ps            581.8 ps
+engines, column 1    543.7 ps            582.7 ps
+engines, column 2    529.6 ps            589.3 ps
+engines, column 3    509.8 ps            571.7 ps
+hub registers        581.0 ps            599.7 ps
+link port registers  704.7 ps            605.7 ps
+spine, columns 0-3   730.1 to 765.1 ps   588.3 to 607.3 ps
+==================== =================== ===================
+
+In ``top-route-8`` the columns had moved by up to 100 ps between global routes, and the
+balance did not settle.
+
+Global and detailed route
+-------------------------
+
+Global route with no overflow; before repair setup -39.5 ps and hold -69.5 ps, after
+repair -17.4 ps (TNS -1.25 ns) and -2.8 ps. Detailed routing went 11,178, 1,446,
+1,016, 32, 7, 7 and 0 violations in 1 h 23 min (peak 17.5 GB).
+
+ECO
+---
+
+Extracted after routing: setup -23.3 ps, hold -64.7 ps (TNS -4.24 ns, worst at
+``u_engine_7/scan_in[4]``), 3 slew violations. The stage stepped down 305 hold cells
+(349 steps), which brought setup to 0 ps, and repaired hold to -9.1 ps (TNS -27 ps, at
+``u_result.res_data[100]``) without costing setup: 639 cells added and 308 resized. Its
+first incremental route stopped on a pin without access point (DRT-1231 at
+``u_spine.col_ld_data[379]``), and ``flow/lib/eco.sh`` ran the stage again with that net's
+wires destroyed.

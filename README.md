@@ -12,8 +12,8 @@ TAP for memory BIST and scan setup.
 
 ![crd_top routed: west hub, spine and two rows of four engines](doc/images/crd_top_routed.png)
 
-The picture is the routed top with the eight engine abstracts (run `top-route-7`
-in `runs/`, before its ECO), drawn by `scripts/layout_picture.py` from its final DEF: the
+The picture is the routed top with the eight engine abstracts (run `top-route-9`
+in `runs/`, before its ECO), drawn by `scripts/layout_picture.py` from its DEF: the
 50.76 um hub on the west, the spine and two rows of four engines.
 
 ## Status
@@ -24,35 +24,28 @@ Tcl flow that takes both levels from synthesis through scan, clock trees,
 routing, an ECO stage and GDS, with the project's own checks beside the sign-off
 command. It is **not signed off**.
 
-Both levels were built again from this repository in this release and routed
-clean, and `signoff run` was run in full at each.
-
 The engine (`engine-route-6`, then its ECO stage in `engine-eco-7`) is **SIGNOFF
 OPEN** with 27 checks passed, among them equivalence, gate-level runs, DRC, LVS,
 routing, power, crossings, clocks, electrical, mutants and coverage, and timing
 met at every mode and corner (setup +7.7 ps, hold +4.8 ps, extracted). Only its
-static drop is open: 0.96% against its 0.4% share of the supply budget.
+static drop is open. Since `engine-ir-9` sign-off counts each register file at
+the specification's 2 mW (the kit's fake Liberty gave 6 mW), and the engine then
+reads 0.87% against its 0.4% share. The drop sits at clock buffers at row ends
+beside the macros, so the engine grid now has M5 straps every 2.7 um and those
+buffers stand on a strap (0.28% in a probe). The engine rebuilt with that grid
+(`engine-route-9`) is in detailed routing and has not been signed off.
 
-The top (`top-route-7`, repaired by its ECO stage in `top-eco-8`) is routed with
-0 violations. The ECO stage extracts the routed wires, steps down the hold delay
-cells that the link inputs no longer need, buffers the `test_mode` net and repairs
-setup and hold, then routes only what changed. Its full `signoff run` passed 23
-checks, among them DRC, LVS, equivalence, gate-level runs, routing, power,
-crossings, mutants and coverage, with timing met in every mode at every corner
-(setup 0 ps at a borrowing lockup latch, hold +5.4 ps) and no slew or load miss;
-`slack`, `electrical` and `record` failed only on pending rows that had become
-obsolete, which were then removed. Open at the top: the engine LEF inside its
-database is that of an earlier engine build (`macros`), port register skew on 9
-of 650 registers and clock slew on 51 BIST fail flags (`clocks`), the static drop
-(`ir`, a 'tool:' row) and `levels`. A rebuild of the top from its floorplan with
-the final engine LEF (`top-route-8`) was stopped at global route, because the
-clock trunk's route, and with it the balance of the engine columns, changed from
-one global route to the next.
+The engine's timing views were written without its extracted wires until
+`engine-views-9`, which put its flops about 70 ps early at the slow corner. Every
+earlier top result was balanced and timed against those views, which is why flat
+timing of `top-eco-8` missed on the port paths. The top was therefore built again
+(`top-route-9`) with the corrected views, the final engine LEF and a wide rule on
+its clock trunk, which held the trunk on M4 in every global route. It routed with
+0 violations; its ECO and sign-off are described in its record.
 
-**RTL freeze** was declared at the previous release and stands. No report, review
-or failing test of this release calls for an RTL change: the link input misses
-came from hold padding that the ECO stage has since trimmed, and the other open
-items are physical. The die is 561.384 um wide and 270.54 um
+**RTL freeze** was declared at an earlier release and stands. No report, review
+or failing test of this release calls for an RTL change: the open items are
+physical. The die is 561.384 um wide and 270.54 um
 high (0.1519 mm2), with two rows of four 120.96 x 120.96 um engines, a
 50.76 um west hub, a 26.46 um spine and 8.208 um channels. Each engine's
 standard cells fill 52.3% of its area outside the macros at the start of
@@ -81,11 +74,11 @@ below names the run record in `runs/` that made it.
 | engine routing | no overflow, no violations | 0 overflowed edges at global route; 0 violations after 9 passes, and after the ECO's reroute; sign-off DRC and LVS pass | `engine-route-6`, `engine-eco-7` |
 | engine utilization outside the macros | 54% at start | 52.3% at the floorplan | `power-estimate-1` |
 | power at the workload, estimate at placement | (for the grid) | 463 mW at TT, 3.2 W/mm2 | `power-estimate-1` |
-| static IR, top share / engine share | 2.0% / 0.4% | top 5.85% VDD, 4.67% VSS at the engines' single nodes (sign-off); 1.32% over cells and 2.16% over the engines on VDD with their current spread (own check); engine 0.959% VDD, 0.929% VSS (sign-off) | `top-eco-8`, `engine-eco-7` |
+| static IR, top share / engine share | 2.0% / 0.4% | register files at 2 mW: top 1.22% VDD and 0.66% VSS over the engines with their current spread (own check, on the top of `top-eco-8`; sign-off's check joins each engine at one node and read 5.85% with the engines at 85.1 mW); engine 0.873% VDD, 0.901% VSS (sign-off on `engine-eco-7`), 0.28% and 0.23% for the new grid (probe) | `engine-ir-9` |
 | top port register skew | 30 ps from the mean (sign-off's bar 47 ps) | 50.9 ps at the slow corner (1 of 650 over), 50.0 ps at the fast corner (8 over) | `top-eco-8` |
 | engine timing, sign-off, extracted | 0 | setup +7.7 ps, hold +4.8 ps, every mode and corner | `engine-eco-7` |
 | top routing | no overflow, no violations | 0 overflowed edges at global route; 0 violations after 5 passes, and after the ECO's reroute; sign-off DRC and LVS pass | `top-route-7`, `top-eco-8` |
-| top timing, sign-off, extracted | 0 | setup 0 ps (a borrowing lockup latch), hold +5.4 ps, every mode and corner; slew, capacitance and fanout clean | `top-eco-8` |
+| top timing, sign-off, extracted | 0 | setup 0 ps (a borrowing lockup latch), hold +5.4 ps, every mode and corner, against engine views that lacked the engine's wires (`engine-views-9`), so not a valid result | `top-eco-8` |
 | top flat timing, routed both levels | -47 ps | between registers: setup -8.5 ps (an engine's scan output into a top lockup latch, func and bist, slow), hold +5 ps; port paths against the flat mean, which the engines' flops pull about 100 ps later: setup -106 ps on 587 link inputs (slow), hold -41 ps on 127 res_data outputs (fast) | `top-eco-8` |
 
 Open items are listed in `signoff/pending` with their figures and causes, and
