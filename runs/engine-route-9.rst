@@ -22,7 +22,11 @@ ended at setup +23.7 ps (TNS 0) and hold -0.8 ps with the global routes' parasit
 Detailed route
 --------------
 
-Detailed routing started at 04:36 on six threads beside the top's. Its first passes went
-37,757, 11,739, 10,686 and 1,089 violations (``engine-route-6``: 31,559, 7,896, 7,304,
-539). The pass counts after that, the ECO stage, the views and the engine's sign-off are
-not in this record.
+Detailed routing started at 04:36 on six threads beside the top's. Its passes went
+37,757, 11,739, 10,686, 1,089, 186, 50, 43, 17, 16, 16, 8 and 8 violations
+(``engine-route-6``: 31,559, 7,896, 7,304, 539, 29, 9, 6, 6, 0). In its thirteenth pass,
+four hours in, the kernel's out-of-memory killer ended it (anon RSS 19.9 GB) while the
+top's ECO (19.6 GB) and a sign-off run of ``macros`` and ``clocks`` on the top (three
+timing sessions of 2.8 GB and more) ran beside it. No routed database was written, so
+the next build starts again from ``global_route.odb``. The ECO stage, the views and the
+engine's sign-off were not run.

@@ -33,7 +33,8 @@ the specification's 2 mW (the kit's fake Liberty gave 6 mW), and the engine then
 reads 0.87% against its 0.4% share. The drop sits at clock buffers at row ends
 beside the macros, so the engine grid now has M5 straps every 2.7 um and those
 buffers stand on a strap (0.28% in a probe). The engine rebuilt with that grid
-(`engine-route-9`) is in detailed routing and has not been signed off.
+(`engine-route-9`) reached 8 violations in detailed routing before the run was
+ended by the machine's memory limit, and has not been signed off.
 
 The engine's timing views were written without its extracted wires until
 `engine-views-9`, which put its flops about 70 ps early at the slow corner. Every
