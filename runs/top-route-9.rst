@@ -60,3 +60,16 @@ Extracted after routing: setup -23.3 ps, hold -64.7 ps (TNS -4.24 ns, worst at
 first incremental route stopped on a pin without access point (DRT-1231 at
 ``u_spine.col_ld_data[379]``), and ``flow/lib/eco.sh`` ran the stage again with that net's
 wires destroyed.
+
+Checks before the ECO
+---------------------
+
+The routed database, with fillers and supplies added by the ``final`` stage in a scratch
+folder, went through ``signoff run --only macros,clocks`` (a copy of the configuration
+with ``[files]`` pointing there):
+
+::
+
+    PASS  macros       7 of 7 items passed, 2811 s
+
+So the LEF that the top was built with is the engine's delivered LEF.
