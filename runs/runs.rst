@@ -67,7 +67,7 @@ top-eco-8        routed ECO   0          0.0       +5.4      n/a      0     n/r 
 engine-ir-9      engine IR    n/a        n/a       n/a       n/a      n/a   n/a       ``engine-ir-9.rst``
 engine-views-9   engine views n/a        n/a       n/a       n/a      n/a   n/a       ``engine-views-9.rst``
 engine-route-9   global route +23.7      0.0       -0.8      0        n/a   n/r       ``engine-route-9.rst``
-top-route-9      global route -17.4      -1.25     -2.8      0        n/a   n/r       ``top-route-9.rst``
+top-route-9      routed ECO   -7.4       -0.02     +1.5      0        0     n/r       ``top-route-9.rst``
 ================ ============ ========== ========= ========= ======== ===== ========= ==========================
 
 n/r: not recorded for that run. n/a: does not apply.

@@ -59,7 +59,24 @@ Extracted after routing: setup -23.3 ps, hold -64.7 ps (TNS -4.24 ns, worst at
 ``u_result.res_data[100]``) without costing setup: 639 cells added and 308 resized. Its
 first incremental route stopped on a pin without access point (DRT-1231 at
 ``u_spine.col_ld_data[379]``), and ``flow/lib/eco.sh`` ran the stage again with that net's
-wires destroyed.
+wires destroyed. The second attempt stopped the same way in its third pass, on a net
+that the stage had not touched (``u_result.g_word[10].word_q[37]``). The third, with both
+nets' wires destroyed, routed 1,239 nets in 2,836, 309, 266, 2 and 0 violations and
+ended at 08:47, 2 h 44 min after the stage began. Extracted again:
+
+::
+
+    eco: rerouted, extracted
+    worst slack max -7.4
+    tns max -21.7
+    worst slack min 1.5
+    tns min 0.0
+    eco: 0 slew and 0 capacitance violations
+
+Each attempt repeated the repair and the first passes over the whole die (about
+22 minutes a pass at nine threads), so two pins without access points cost about
+1 h 40 min. Setup misses by 7.4 ps after the reroute, where the repair's estimate on
+the changed nets had it at 0.
 
 Checks before the ECO
 ---------------------
