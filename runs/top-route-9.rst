@@ -90,3 +90,47 @@ with ``[files]`` pointing there):
     PASS  macros       7 of 7 items passed, 2811 s
 
 So the LEF that the top was built with is the engine's delivered LEF.
+
+Sign-off
+--------
+
+``signoff run signoff/crd_top.toml -j 14 --record`` on the top after its ECO (started
+08:49). By 09:41:
+
+::
+
+    FAIL  crossings    8 of 12 items passed, 144 s
+          fail unlisted/func: 1 crossings with no [[crossing]] entry: u_hub_control.u_ahb_slave.scratch_q[27] (ahb_hclk) to scan_lockup_out_20 (core_clk)
+          fail synchroniser/u_hub_control.u_ahb_slave.config_request_q: u_hub_control.u_ahb_slave.register_request_q reaches scan_lockup_out_61, which is no flip-flop
+    FAIL  macros       7 of 8 items passed, 1588 s
+          fail pending/*: nothing fails under the pending row crd_top:macros: remove the row
+    FAIL  slack        52 of 54 items passed, 2130 s
+          fail setup/func/SS: -0.017729 ns (at least 0), snap_data[11] to u_link_input.data_q[11]$_DFF_P_/D; 10 of 10386 endpoints miss, by 0.08659 ns in all
+    OPEN  ir           0 of 2 items passed, 2239 s
+    FAIL  routing      5 of 6 items passed, 2513 s
+          fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: clock_trunk_1 and net3691 at 371.297 135.732 um
+
+Passed: lock, design, size, structure, bench, equiv, coverage, gatesim, rtl, placement,
+mutants, grid, lvs, power, electrical, parasitics, corners; hold met at every mode and
+corner. The engine LEF that the top was built with is the delivered one, so the macros
+row was removed. The crossings come from the scan stitching: on this placement two chains
+have their last segment on ahb_hclk flops, and one of them ends on the source flop of a
+synchronizer. The configuration's [[crossing]] entry for the latch before scan_out names
+the chains of the earlier layout (21 and 62). In the mutation run, the equivalence proofs
+of the survivors were not tried (Yosys was killed, exit -9, beside the other checks).
+
+By 09:57 also:
+
+::
+
+    OPEN  clocks       24 of 33 items passed, 3226 s
+          fail port_skew/func/SS/core_clk: 0.091251 ns (at most 0.04705), u_spine.hd_data_q[224]$_DFF_P_/CLK at 0.6505, mean 0.5592; 39 of 649 port registers over
+          fail port_skew/func/FF/core_clk: 0.098265 ns (at most 0.04705), u_spine.hd_data_q[224]$_DFF_P_/CLK at 0.4308, mean 0.3325; 29 of 649 port registers over
+          fail slew/func/TT: 68.157 ps (at most 60), u_hub_control.u_mbist.fail_held_q[54]$_DFF_P_/CLK; 5 of 6139 pins over
+
+exceptions, constrained and sdc passed. The split of the fail flags' clock leaves took
+the clock pin slew misses from 51 pins at 84.3 ps (``top-eco-8``) to 5 at 68.2 ps. Port
+skew is worse than in ``top-eco-8`` (50.9 ps on 1 register): the balance now holds the
+spine's branches about 100 ps later than before, to meet the engines' corrected
+arrivals, and the port registers on those branches sit late against the port
+registers' mean. The drc check was still running when this record was written.
