@@ -133,4 +133,14 @@ the clock pin slew misses from 51 pins at 84.3 ps (``top-eco-8``) to 5 at 68.2 p
 skew is worse than in ``top-eco-8`` (50.9 ps on 1 register): the balance now holds the
 spine's branches about 100 ps later than before, to meet the engines' corrected
 arrivals, and the port registers on those branches sit late against the port
-registers' mean. The drc check was still running when this record was written.
+registers' mean. The run ended at 09:57:
+
+::
+
+    PASS  drc          3 of 3 items passed, 4030 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF FAIL crd_top (not signed off): 22 passed; failed: crossings, macros, routing, slack; open: ir, clocks, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+``macros`` failed only on its pending row, which was removed. The figures are in
+``runs/signoff.csv``. Flat timing and the project's own checks were not run on this
+layout.
