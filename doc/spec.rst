@@ -530,25 +530,26 @@ Scan chains
 The 64 chains each run from ``scan_in`` through one of the eight chains of an
 engine and then through a segment of the top's flops, ordered by placement, to
 ``scan_out``. The chains are stitched in the layout, so the RTL only carries the
-ports. Core flops come ahead of fabric flops, and a chain changes clock at most
-once. A lockup latch on core_clk, open while the clock is low, follows each
-engine chain and stands beside the first top flop that it feeds. Where a chain
-passes from core_clk to ``ahb_hclk`` a second such latch on core_clk is placed
-beside the first fabric flop.
+ports. Core flops come ahead of fabric flops, so that at most one segment holds
+both clocks. A lockup latch on core_clk, open while the clock is low, follows each
+engine chain and stands beside the first top flop that it feeds. Wherever a chain
+changes clock, a latch on the clock that it leaves, open while that clock is low,
+stands beside the first flop on the new clock.
 
 The tester reads every ``scan_out`` on core_clk, and in shift the two clocks may
-arrive up to 1 ns apart. A chain that ends on a fabric flop therefore leaves
-through a latch on core_clk that is open while the clock is high, placed at the
-port. It holds the fabric flop's bit until the core edge, which gives the port
-the hold margin that a direct path would lack. Every other chain ends on a core
-flop chosen for it before the top's flops are cut into segments: the core flop
-nearest its port, chosen for all 64 chains together, nearest pairs first. The
-ports of the eastern columns lie up to 430 um east of the hub, whose segments most
-chains carry, and ``scan_out`` keeps half the core period outside in mission mode
-too, so the long hop falls on the end flop's scan input instead, which has a whole
-period in shift. A chain whose segment ends on fabric flops
-starts its segment with its end flop, so that it changes clock once. A
-synchronizer's first stage never ends a chain or drives a crossing.
+arrive up to 1 ns apart. Every chain therefore ends on a core flop, chosen for it
+before the top's flops are cut into segments: the core flop nearest its port,
+chosen for all 64 chains together, nearest pairs first. The ports of the eastern
+columns lie up to 430 um east of the hub, whose segments most chains carry, and
+``scan_out`` keeps half the core period outside in mission mode too, so the long
+hop falls on the end flop's scan input instead, which has a whole period in shift.
+A segment that ends on fabric flops reaches its end flop through a lockup latch on
+``ahb_hclk``, so a chain may change clock twice, and no fabric flop drives a
+``scan_out`` port. (An earlier stitching led such a chain out through a core_clk
+latch at the port, which left a path from the last fabric flop into the core
+clock in mission mode; sign-off's crossing check found it in top-route-9, once
+from the source of a synchronizer.) A synchronizer's first stage never ends a
+chain or drives a crossing.
 
 Resets
 ------

@@ -84,17 +84,11 @@ from = ["u_hub_control.u_core_regs.register_data_q"]
 to = ["u_hub_control.u_ahb_slave.hrdata_q"]
 reason = "counter and status words are held in the core and read by the fabric after the synchronized acknowledge toggle"
 
-[[crossing]]
-scheme = "other"
-from = ["u_hub_control.u_ahb_slave.hrdata_q", "u_hub_control.u_ahb_slave.scratch_q"]
-to = ["scan_lockup_out_21", "scan_lockup_out_62"]
-reason = "the last fabric flops of two scan chains feed the core_clk latch before scan_out; the path carries data only in shift, where both scan clocks come from the tester"
-
 # Lockup latches and unused AHB-Lite inputs
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain leaves an engine or passes between core_clk and ahb_hclk, and the core_clk latch before scan_out at the end of a chain on ahb_hclk"
+reason = "lockup latches where a scan chain leaves an engine or passes between core_clk and ahb_hclk"
 
 [[allow]]
 what = "unread_input"

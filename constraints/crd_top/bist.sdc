@@ -73,10 +73,10 @@ if {[llength $fabric_scan_flops]} {
   set_false_path -hold -from [get_clocks core_clk] -to [get_pins -of_objects $fabric_scan_flops -filter "lib_pin_name == SI"]
 }
 
-# Chains that end on a fabric flop, into the latch before scan_out
-if {[llength [get_cells -quiet scan_lockup_out_*]]} {
-  set_max_delay 941 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_pins scan_lockup_out_*/D]
-  set_false_path -hold -from [get_clocks ahb_hclk] -to [get_pins scan_lockup_out_*/D]
+# Scan data from fabric lockup latches into the core flops that end their chains
+if {[llength $core_scan_flops]} {
+  set_max_delay 941 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_pins -of_objects $core_scan_flops -filter "lib_pin_name == SI"]
+  set_false_path -hold -from [get_clocks ahb_hclk] -to [get_pins -of_objects $core_scan_flops -filter "lib_pin_name == SI"]
 }
 
 # Core reset

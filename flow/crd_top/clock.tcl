@@ -270,13 +270,22 @@ proc split_leaves {pattern prefix limit gap} {
       continue
     }
     set registers {}
+    set buffers 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] isSequential]} {
         lassign [$iterm getAvgXY] found x y
         lappend registers [list $x $iterm]
+      } else {
+        incr buffers
       }
     }
     set registers [lsort -integer -index 0 $registers]
+    if {![llength $registers]} {
+      continue
+    }
 
     # Runs along x without a gap wider than gap um
     set runs {}
@@ -294,7 +303,10 @@ proc split_leaves {pattern prefix limit gap} {
     if {[llength $run]} {
       lappend runs $run
     }
-    if {[llength $runs] <= 1 && [llength $registers] <= $limit} {
+    # Registers on a net that also feeds the tree's next level get a leaf of their own: in
+    # top-route-9 five fail flags on such a net of the fail flags' tree read 68.2 ps of clock
+    # slew at the typical corner.
+    if {[llength $runs] <= 1 && [llength $registers] <= $limit && !$buffers} {
       continue
     }
 

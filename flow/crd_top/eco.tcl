@@ -5,9 +5,19 @@
 # and extract again.
 source flow/lib/setup.tcl
 source flow/lib/eco_repair.tcl
-read_db $build/routed.odb
 set access_file $build/eco_access_nets.txt
 set access_nets [read_access_nets $access_file]
+
+# Clock balance on the extracted routed top, in a session of its own (flow/crd_top/eco_balance.tcl).
+# A later attempt of the stage starts from the same balanced database.
+if {![llength $access_nets] || ![file exists $build/eco_balanced.odb]} {
+  file delete $build/eco_balanced.odb
+  exec openroad -no_init -exit flow/crd_top/eco_balance.tcl >& $build/eco_balance.log
+  if {![file exists $build/eco_balanced.odb]} {
+    error "eco: the clock balance wrote no database (eco_balance.log)"
+  }
+}
+read_db $build/eco_balanced.odb
 
 set ::clock_tree_built 1
 read_constraints

@@ -8,7 +8,6 @@ set engine_chains 8
 set chain_limit 1000
 set balance_limit 0.10
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
-set out_latch_master [$db findMaster DHLx1_ASAP7_75t_L]
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -143,7 +142,7 @@ proc hilbert {x y} {
 }
 
 # Top scan flops by clock, each clock in Hilbert order
-# Core flops come first and fabric flops last, so at most one chain changes clock.
+# Core flops come first and fabric flops last, so that at most one piece holds both clocks.
 set synchronizer_inputs {}
 set by_clock [dict create core_clk {} ahb_hclk {}]
 foreach inst [$block getInsts] {
@@ -295,13 +294,12 @@ for {set k 0} {$k < $top_chains} {incr k} {
   set nearest [lindex $members $best_index]
   set members [lreplace $members $best_index $best_index]
   lappend members $nearest
-  # A segment that ends on fabric flops leaves through the output latch below, and its core end
-  # flop goes first instead, so that the chain changes clock once.
-  if {$last_clock eq "core_clk"} {
-    lappend members [dict get $end_flop $k]
-  } else {
-    set members [linsert $members 0 [dict get $end_flop $k]]
-  }
+  # Every chain ends on its core end flop. A segment of fabric flops reaches it through a lockup
+  # latch on ahb_hclk, so no fabric flop drives a scan_out port or a core_clk latch in front of
+  # one: top-route-9 ended two chains on fabric flops through a core_clk latch at the port, and
+  # sign-off's crossing check found those paths in func and bist, one of them from the source
+  # of the register request's synchronizer.
+  lappend members [dict get $end_flop $k]
 
   # A synchronizer's first stage must not drive the port or a crossing, so it trades places
   # with the flop before it.
@@ -336,7 +334,8 @@ for {set k 0} {$k < $top_chains} {incr k} {
     if {[dict get $clock_of $inst] ne $root} {
       if {$inst ne [lindex $members 0]} {
         lassign [center $inst] x y
-        set net [add_lockup scan_lockup_clock_$k $net $root $x $y]
+        set name [expr {$changes ? "scan_lockup_clock_${k}_$changes" : "scan_lockup_clock_$k"}]
+        set net [add_lockup $name $net $root $x $y]
         incr latches
       }
       set root [dict get $clock_of $inst]
@@ -350,14 +349,8 @@ for {set k 0} {$k < $top_chains} {incr k} {
     }
   }
 
-  # Fabric chain end
-  # The tester reads scan_out on core_clk, up to 1 ns apart from ahb_hclk in shift. A chain that
-  # ends on a fabric flop therefore leaves through a latch open while core_clk is high, placed
-  # at the port, which holds the bit until the core edge.
   if {$root ne "core_clk"} {
-    set net [add_lockup scan_lockup_out_$k $net core_clk \
-      [expr {round($port_x)}] [expr {round($port_y)}] $out_latch_master]
-    incr latches
+    error "scan: chain $k ends on $root"
   }
 
   # Chain output

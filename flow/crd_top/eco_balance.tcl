@@ -1,0 +1,41 @@
+# Routed top: clock balance with extracted parasitics, ahead of the ECO's repair
+# The balance stage pads the branches from the global routes' parasitics. In top-route-9 the
+# detailed router then took 11 to 50 um of each wide trunk segment onto M2 and M3 next to the
+# link's wires, and with the extracted wires the engine columns east of the first came 27 to
+# 49 ps later at the slow corner than that estimate, while the hub, the link registers and the
+# first column matched it. The spines of the later columns and their scan chain end flops then
+# sat 75 to 106 ps after the link registers, and sign-off's port skew failed on 39 registers.
+# Here the routed top is extracted, the columns are brought to their mean (or as near as the
+# padding that a late column can give up allows) and the branches to the columns, by whole
+# padding buffers, which are placed and given global routes. The ECO's repair session then
+# reads the result, and its detailed route wires the new nets with the rest of its changes.
+source flow/lib/setup.tcl
+source flow/lib/eco_repair.tcl
+source flow/crd_top/balance_procs.tcl
+read_db $build/routed.odb
+
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+read_extracted $build/routed.odb
+
+balance_setup
+report_balance "routed, extracted"
+lassign [balance_counts "routed, extracted" mean] tap_counts branch_counts
+
+global_route -start_incremental
+remove_fillers
+record_layout
+set changed [apply_padding $tap_counts $branch_counts]
+puts "eco balance: $changed padding buffers added or taken out"
+if {$changed} {
+  place_changed
+  unroute_changed {}
+}
+global_route -end_incremental
+check_trunk_layers
+write_db $build/eco_balanced.odb
