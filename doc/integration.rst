@@ -62,8 +62,9 @@ shift, drive ``core_clk`` and ``ahb_hclk`` at 100 MHz from one source with align
 rising edges and no more than 1 ns of skew between them at the block's ports, and
 set ``TEST_MODE`` through the TAP instruction SCAN_SETUP first. The TAP itself is
 not scanned and keeps running on ``tap_tck``. Read every ``scan_out`` against
-``core_clk``. The chains that end on fabric flops pass through a latch on
-``core_clk`` at the port, so no chain output follows ``ahb_hclk``.
+``core_clk``. Every chain ends on a core_clk flop; a chain whose last segment is on
+``ahb_hclk`` reaches that flop through a lockup latch, so no chain output follows
+``ahb_hclk``.
 
 Power
 =====

@@ -32,10 +32,13 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 
+  # These routes serve only the balance's parasitics; the routing stage routes afresh and
+  # stops on any overflow. top-route-10's second round ended its incremental route with
+  # congestion (GRT-0116).
   global_route -start_incremental
   apply_padding $tap_counts $branch_counts
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   report_balance "round $round"
 }
@@ -141,7 +144,7 @@ for {set round 1} {$round <= 2} {incr round} {
     $clock_pin disconnect
     $clock_pin connect $net
   }
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
 

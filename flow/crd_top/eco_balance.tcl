@@ -36,6 +36,8 @@ if {$changed} {
   place_changed
   unroute_changed {}
 }
-global_route -end_incremental
+# The new nets' global routes only guide the repair session's detailed route, which reports
+# every violation; the balance stage's incremental routes had stopped on congestion (GRT-0116).
+global_route -end_incremental -allow_congestion
 check_trunk_layers
 write_db $build/eco_balanced.odb
