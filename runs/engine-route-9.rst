@@ -30,3 +30,16 @@ top's ECO (19.6 GB) and a sign-off run of ``macros`` and ``clocks`` on the top (
 timing sessions of 2.8 GB and more) ran beside it. No routed database was written, so
 the next build starts again from ``global_route.odb``. The ECO stage, the views and the
 engine's sign-off were not run.
+
+Second and third starts
+-----------------------
+
+The detailed route started again from ``global_route.odb`` on twelve threads. Its first
+passes repeated the first start's counts exactly (37,757, 11,739 and 10,686 violations),
+the first ending 39 minutes after the start, where six threads had taken 1 h 55 min. After its fifth
+pass (186 violations) the out-of-memory killer ended it once more (18.1 GB): a clone of
+the repository was running the CI command beside it and the top's detailed route, and a
+Yosys session of the top's mutation run (``make mutants-top``, part of CI) had reached
+32.8 GB. The third start, from the same
+database on twelve threads, ran with only the top's detailed route (at the lowest
+priority) beside it.
