@@ -43,3 +43,7 @@ Yosys session of the top's mutation run (``make mutants-top``, part of CI) had r
 32.8 GB. The third start, from the same
 database on twelve threads, ran with only the top's detailed route (at the lowest
 priority) beside it.
+Its passes went 37,757, 11,739, 10,686, 1,089, 186, 50, 43, 17, 16, 16, 8, 8 and 0
+violations, the same counts as the first start's up to its end, in 2 h 2 min (peak
+26.9 GB). The eight violations of passes 11 and 12 were M3 spacing and shorts against
+VDD and VSS, beside the via stacks of the denser M5 straps.
