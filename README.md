@@ -24,31 +24,36 @@ Tcl flow that takes both levels from synthesis through scan, clock trees,
 routing, an ECO stage and GDS, with the project's own checks beside the sign-off
 command. It is **not signed off**.
 
-The engine (`engine-route-6`, then its ECO stage in `engine-eco-7`) is **SIGNOFF
-OPEN** with 27 checks passed, among them equivalence, gate-level runs, DRC, LVS,
-routing, power, crossings, clocks, electrical, mutants and coverage, and timing
-met at every mode and corner (setup +7.7 ps, hold +4.8 ps, extracted). Only its
-static drop is open. Since `engine-ir-9` sign-off counts each register file at
-the specification's 2 mW (the kit's fake Liberty gave 6 mW), and the engine then
-reads 0.87% against its 0.4% share. The drop sits at clock buffers at row ends
-beside the macros, so the engine grid now has M5 straps every 2.7 um and those
-buffers stand on a strap (0.28% in a probe). The engine rebuilt with that grid
-(`engine-route-9`) reached 8 violations in detailed routing before the run was
-ended by the machine's memory limit, and has not been signed off.
+The engine of record (`engine-route-6`, then its ECO stage in `engine-eco-7`) is
+**SIGNOFF OPEN** with 27 checks passed, among them equivalence, gate-level runs,
+DRC, LVS, routing, power, crossings, clocks, electrical, mutants and coverage, and
+timing met at every mode and corner (setup +7.7 ps, hold +4.8 ps, extracted). Only
+its static drop is open: with the register files at the specification's 2 mW (the
+kit's fake Liberty gave 6 mW) it reads 0.87% against its 0.4% share
+(`engine-ir-9`), at clock buffers at row ends beside the macros. The engine grid now
+has M5 straps every 2.7 um and those buffers on a strap (0.28% in a probe). The
+engine rebuilt with that grid (`engine-route-9`) routed to 0 violations on its third
+start (the first two were ended by the machine's memory limit); its ECO stage, views
+and sign-off were not finished in this release.
 
 The engine's timing views were written without its extracted wires until
-`engine-views-9`, which put its flops about 70 ps early at the slow corner. Every
-earlier top result was balanced and timed against those views, which is why flat
-timing of `top-eco-8` missed on the port paths. The top was therefore built again
-(`top-route-9`) with the corrected views, the final engine LEF and a wide rule on
-its clock trunk, which held the trunk on M4 in every global route. It routed with
-0 violations, and its ECO stage routed clean on its third attempt. Its `signoff run`
-passed 22 checks, among them DRC, LVS, equivalence, gate-level runs, mutants, coverage,
-power and electrical, with hold met everywhere and the engine LEF matching (`macros`).
-Open at the top: setup -17.7 ps on 10 link input registers, one M4 spacing marker
-beside the trunk, two scan chain ends that cross clocks, port register skew of 91 ps
-on 39 registers, clock pin slew on 5 BIST fail flags, the static drop (a 'tool:'
-row) and `levels`. DRC passes.
+`engine-views-9`, which put its flops about 70 ps early at the slow corner, so every
+top result before `top-route-9` was balanced and timed against wrong views. The top
+of record is `top-route-9`, built with the corrected views: its `signoff run` passed
+22 checks, among them DRC, LVS, equivalence, gate-level runs, mutants, coverage,
+power and electrical, with hold met everywhere. Its misses were traced in
+`top-route-10`: the detailed router took up to 50 um of a wide trunk segment onto
+M2, which left engine columns 1 to 3 and their spines up to 113 ps later than the
+balance's global-route estimate (so the scan chain end flops there sat 75 to 106 ps
+from the port registers' mean), and two chains ended on `ahb_hclk` flops through a
+core_clk latch (the crossings miss). The flow now ends every chain on a core flop,
+gives fail flags on an inner tree net their own leaf, and rebalances the clock on
+the extracted routed top in its ECO stage. `top-route-10` was built with these
+changes and routed to 0 violations; its ECO and sign-off figures are in its run
+record where they were reached. Open at the top: setup -17.7 ps on 10 link input
+registers, one M4 spacing marker beside the trunk, the crossings, port register
+skew and fail-flag clock slew of `top-route-9`, the static drop (a 'tool:' row) and
+`levels`.
 
 **RTL freeze** was declared at an earlier release and stands. No report, review
 or failing test of this release calls for an RTL change: the open items are
@@ -136,6 +141,9 @@ check with its self-test, and `signoff run --early` at both levels.
 | `make scan-view scan-flush handoff-tap` | scan hand-off view, flush of every chain on the netlist, TAP sequences |
 | `make power-estimate check-targets` | power at placement, and the targets that sign-off does not measure |
 | `make port-clock-top` | clock arrival and skew at the top's link port registers |
+
+The mutation check's Yosys proof of the top took 32.8 GB in one CI run; run nothing
+large beside `make ci` on a 48 GB machine.
 
 `build/` holds every result; nothing in it is committed. `NUM_THREADS` (default
 4) pins the thread count of each tool.
