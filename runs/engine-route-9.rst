@@ -47,3 +47,17 @@ Its passes went 37,757, 11,739, 10,686, 1,089, 186, 50, 43, 17, 16, 16, 8, 8 and
 violations, the same counts as the first start's up to its end, in 2 h 2 min (peak
 26.9 GB). The eight violations of passes 11 and 12 were M3 spacing and shorts against
 VDD and VSS, beside the via stacks of the denser M5 straps.
+
+ECO
+---
+
+The ECO stage (``flow/crd_engine/eco.tcl``, twelve threads) on the routed engine.
+Extracted: setup -10.9 ps (TNS -86.5 ps), hold +4.1 ps, 15 slew violations; after the
+repair, on the changed nets' estimates, setup +10.2 ps, hold +6.4 ps and no slew
+violation, with 24 cells added and 19 resized. Its incremental route stopped three times
+on a scan-enable pin without access point (DRT-1231: ``net1200``, then ``net1216``, then
+``net1058`` and ``net1088``), about 25 minutes an attempt, and ``flow/lib/eco.sh``
+gave up after its three attempts. A fourth attempt was started by hand with the access
+list holding all 232 nets that reach a scan flop's SE pin (the four named among them), so
+that every scan-enable net is routed again with the 93 changed ones (324 nets in all).
+Its detailed route went 8,705, 1,317 and 830 violations in its first passes.

@@ -97,3 +97,12 @@ ECO balance on the extracted route: the engine columns again at 570.1, 619.0, 67
 676.6 ps (slow) and 317.0, 360.1, 403.7 and 421.9 ps (fast): the later columns
 came late again, as in top-route-9 (the trunk's routed layers were not read this time); taps changed by +5, +2, -1 and -2 buffers, the hub by +6, the link
 ports by +5 and the spine of column 2 by +1 (22 padding buffers added or taken out).
+
+ECO repair (eight threads at low priority beside the engine's ECO): extracted after the
+rebalance, setup -33.0 ps (TNS -3.23 ns) and hold -16.8 ps (TNS -0.31 ns), 95 slew
+violations. Slew repair inserted 41 buffers and left 83 violations; 461 hold cells were
+stepped down (550 steps), which brought setup TNS to -0.37 ns; setup repair then reached
+0 ps on the changed nets' estimates, and hold repair inserted nothing ("unable to repair
+all hold checks within margin"), leaving hold at -22.2 ps (TNS -0.63 ns, 220 endpoints,
+worst ``u_result.res_data[41]``). 187 cells added, 465 resized, 1,141 nets to route again;
+the detailed route went 2,218 and 224 violations in its first passes.
