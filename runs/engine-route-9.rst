@@ -61,3 +61,26 @@ gave up after its three attempts. A fourth attempt was started by hand with the 
 list holding all 232 nets that reach a scan flop's SE pin (the four named among them), so
 that every scan-enable net is routed again with the 93 changed ones (324 nets in all).
 Its detailed route went 8,705, 1,317 and 830 violations in its first passes.
+It then went 58, 11, 11 and 0 violations (59 min for the route, peak 24.5 GB). Extracted
+again: setup +2.0 ps, hold +6.1 ps, no slew or capacitance violation, clock pin slew up
+to 9.8 ps. The final stage, the GDS (``flow/lib/gds.sh``) and the swap into
+``build/crd_engine`` followed.
+
+Power and static drop
+---------------------
+
+``signoff run signoff/crd_engine.toml --only power,ir`` on the final layout (four jobs,
+20 min): power 48.0 mW at the workload (register files at 2 mW each, 22.5 mW of it);
+static drop 0.282% on VDD (1.98 mV at ``clkbuf_5_13__f_core_clk_regs``), which meets the
+engine's 0.4% share, and 0.535% on VSS (3.74 mV at ``register_file_clock_buffer_5``),
+which does not. Of 192,276 VSS terminals 22 are over 2.8 mV, all in two row segments
+that start at x = 58.05 um beside a macro keep-out, around ``register_file_clock_buffer_5``
+(58.37, 79.92) and ``register_file_clock_buffer_1`` (58.37, 116.64). The clock stage
+puts each such buffer on the first VDD strap east of its macro's clock pin, so its VSS
+current reaches a VSS strap only along the row's M1 rail; the grid probe of
+``engine-ir-9``, which read 0.23% on VSS, had the buffers elsewhere. The buffers want a
+place between a VDD and a VSS strap, or a VSS strap of their own.
+
+The three timing views were written from the final database, one corner a session; the
+LEF is identical to ``engine-eco-7``'s (same checksum), so the top's floorplan and
+routing stand. The engine's full sign-off was not run on this layout.

@@ -33,8 +33,12 @@ kit's fake Liberty gave 6 mW) it reads 0.87% against its 0.4% share
 (`engine-ir-9`), at clock buffers at row ends beside the macros. The engine grid now
 has M5 straps every 2.7 um and those buffers on a strap (0.28% in a probe). The
 engine rebuilt with that grid (`engine-route-9`) routed to 0 violations on its third
-start (the first two were ended by the machine's memory limit); its ECO stage, views
-and sign-off were not finished in this release.
+start (the first two were ended by the machine's memory limit), and its ECO stage
+routed clean (setup +2.0 ps, hold +6.1 ps, extracted) once every scan-enable net was
+rerouted with the changed ones. Sign-off's power and drop checks on it read 48.0 mW,
+0.282% on VDD (met) and 0.535% on VSS (not met), the VSS drop at two register-file
+clock buffers that the clock stage puts on a VDD strap far from a VSS strap. Its LEF
+is identical to `engine-eco-7`'s; its full sign-off was not run in this release.
 
 The engine's timing views were written without its extracted wires until
 `engine-views-9`, which put its flops about 70 ps early at the slow corner, so every
@@ -86,7 +90,7 @@ below names the run record in `runs/` that made it.
 | engine routing | no overflow, no violations | 0 overflowed edges at global route; 0 violations after 9 passes, and after the ECO's reroute; sign-off DRC and LVS pass | `engine-route-6`, `engine-eco-7` |
 | engine utilization outside the macros | 54% at start | 52.3% at the floorplan | `power-estimate-1` |
 | power at the workload, estimate at placement | (for the grid) | 463 mW at TT, 3.2 W/mm2 | `power-estimate-1` |
-| static IR, top share / engine share | 2.0% / 0.4% | register files at 2 mW: top 1.22% VDD and 0.66% VSS over the engines with their current spread (own check, on the top of `top-eco-8`; sign-off's check joins each engine at one node and read 5.85% with the engines at 85.1 mW); engine 0.873% VDD, 0.901% VSS (sign-off on `engine-eco-7`), 0.28% and 0.23% for the new grid (probe) | `engine-ir-9` |
+| static IR, top share / engine share | 2.0% / 0.4% | register files at 2 mW: top 1.22% VDD and 0.66% VSS over the engines with their current spread (own check, on the top of `top-eco-8`; sign-off's check joins each engine at one node and read 5.85% with the engines at 85.1 mW); engine 0.873% VDD, 0.901% VSS on `engine-eco-7`, and 0.282% VDD, 0.535% VSS (sign-off's `--only power,ir`) on `engine-route-9` with the new grid | `engine-ir-9`, `engine-route-9` |
 | top port register skew | 30 ps from the mean (sign-off's bar 47 ps) | 91.3 ps at the slow corner (39 of 649 over), 98.3 ps at the fast corner (29 over) | `top-route-9` |
 | engine timing, sign-off, extracted | 0 | setup +7.7 ps, hold +4.8 ps, every mode and corner | `engine-eco-7` |
 | top routing | no overflow, no violations | 0 overflowed edges at global route; 0 violations after 7 passes and after the ECO's reroute; sign-off's router check finds 1 M4 spacing marker beside the trunk; DRC and LVS pass | `top-route-9` |
