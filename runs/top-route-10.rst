@@ -106,3 +106,23 @@ stepped down (550 steps), which brought setup TNS to -0.37 ns; setup repair then
 all hold checks within margin"), leaving hold at -22.2 ps (TNS -0.63 ns, 220 endpoints,
 worst ``u_result.res_data[41]``). 187 cells added, 465 resized, 1,141 nets to route again;
 the detailed route went 2,218 and 224 violations in its first passes.
+Its detailed route then stopped in its third pass on a scan-enable pin without access
+point (DRT-1231 at ``u_result.g_word[6].word_q[53]`` SE, ``net8081``), and the stage's
+second attempt, from the same balanced database, was still routing when these records
+were written (2,270 violations after its first pass). No sign-off of top-route-10 was run.
+
+What is left
+------------
+
+- The hold misses that the ECO's repair could not mend (220 endpoints, worst
+  ``u_result.res_data[41]``) are link-port paths: the rebalance moved the link port
+  branch by five buffers, and with the input budgets counted from the mean register
+  arrival, the ports' hold and setup now pull against each other. The rebalance should
+  hold the link port branch at its place against the mean and move only the columns and
+  the spines, or be judged by the port paths' slack.
+- The rebalance gives each column the target of the slow corner; at the fast corner the
+  top's branches sit 25 to 32 ps before the engines after every balance so far.
+- The detailed router's moves of the trunk onto M2 remain; the rebalance makes up for
+  them after the fact.
+- DRT-1231 on scan-enable pins stopped the ECO's route in both levels this time; the
+  engine's fourth attempt, with every scan-enable net rerouted, went through.
