@@ -114,10 +114,11 @@ were written (2,270 violations after its first pass). No sign-off of top-route-1
 What is left
 ------------
 
-- The hold misses that the ECO's repair could not mend (220 endpoints, worst
-  ``u_result.res_data[41]``) are link-port paths: the rebalance moved the link port
-  branch by five buffers, and with the input budgets counted from the mean register
-  arrival, the ports' hold and setup now pull against each other. The rebalance should
+- The ECO's repair could not mend hold on 220 endpoints; the worst,
+  ``u_result.res_data[41]``, is on a link-port path (``res_ready`` into the result
+  word's output register), and the others were not read. The rebalance moved the link
+  port branch by five buffers, and with the port budgets counted from the mean register
+  arrival, such a path's hold and setup pull against each other. The rebalance should
   hold the link port branch at its place against the mean and move only the columns and
   the spines, or be judged by the port paths' slack.
 - The rebalance gives each column the target of the slow corner; at the fast corner the
