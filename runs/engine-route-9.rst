@@ -57,7 +57,7 @@ repair, on the changed nets' estimates, setup +10.2 ps, hold +6.4 ps and no slew
 violation, with 24 cells added and 19 resized. Its incremental route stopped three times
 on a scan-enable pin without access point (DRT-1231: ``net1200``, then ``net1216``, then
 ``net1058`` and ``net1088``), about 25 minutes an attempt, and ``flow/lib/eco.sh``
-gave up after its three attempts. A fourth attempt was started by hand with the access
+gave up after its three attempts. A fourth attempt ran outside the wrapper, with the access
 list holding all 232 nets that reach a scan flop's SE pin (the four named among them), so
 that every scan-enable net is routed again with the 93 changed ones (324 nets in all).
 Its detailed route went 8,705, 1,317 and 830 violations in its first passes.
