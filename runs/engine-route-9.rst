@@ -84,3 +84,8 @@ place between a VDD and a VSS strap, or a VSS strap of their own.
 The three timing views were written from the final database, one corner a session; the
 LEF is identical to ``engine-eco-7``'s (same checksum), so the top's floorplan and
 routing stand. The engine's full sign-off was not run on this layout.
+
+The ECO stage now routes every scan-enable net again with the changed nets
+(``unroute_changed`` in ``flow/lib/eco_repair.tcl``), as this fourth attempt did through
+its access list; on this run's routed database it names the same 232 nets. The top's ECO
+balance session leaves them to the repair session.

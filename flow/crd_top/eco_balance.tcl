@@ -34,7 +34,8 @@ set changed [apply_padding $tap_counts $branch_counts]
 puts "eco balance: $changed padding buffers added or taken out"
 if {$changed} {
   place_changed
-  unroute_changed {}
+  # The repair session routes the scan-enable nets again; here only the changed nets lose wires.
+  unroute_changed {} 0
 }
 # The new nets' global routes only guide the repair session's detailed route, which reports
 # every violation; the balance stage's incremental routes had stopped on congestion (GRT-0116).

@@ -89,7 +89,7 @@ proc place_changed {} {
 
 # Wires of nets whose pins changed or moved, and of nets that lost pin access in an earlier
 # attempt of the stage
-proc unroute_changed {access_nets} {
+proc unroute_changed {access_nets {scan_enable 1}} {
   global eco_routed_pins
   set block [ord::get_db_block]
   set rerouted 0
@@ -101,6 +101,23 @@ proc unroute_changed {access_nets} {
     if {![dict exists $eco_routed_pins $name] || [dict get $eco_routed_pins $name] ne [net_pins $net]} {
       odb::dbWire_destroy [$net getWire]
       incr rerouted
+    }
+  }
+  # Scan-enable nets
+  # The ECO's route stopped on scan-enable pins without access point (DRT-1231) three times in
+  # engine-route-9 and once in top-route-10, each time on a net that no edit had touched. Every
+  # scan-enable net is therefore routed again with the changed nets: engine-route-9's fourth
+  # attempt did so for its 232 scan-enable nets and routed clean.
+  if {$scan_enable} {
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm SE] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
     }
   }
   foreach name $access_nets {
