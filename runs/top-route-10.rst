@@ -108,8 +108,9 @@ worst ``u_result.res_data[41]``). 187 cells added, 465 resized, 1,141 nets to ro
 the detailed route went 2,218 and 224 violations in its first passes.
 Its detailed route then stopped in its third pass on a scan-enable pin without access
 point (DRT-1231 at ``u_result.g_word[6].word_q[53]`` SE, ``net8081``), and the stage's
-second attempt, from the same balanced database, was still routing when these records
-were written (2,270 violations after its first pass). No sign-off of top-route-10 was run.
+second attempt, from the same balanced database, was stopped in its second pass (2,270
+violations after its first) to free the machine for a CI run, so the run has no ECO
+result. No sign-off of top-route-10 was run.
 
 What is left
 ------------
