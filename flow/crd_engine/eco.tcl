@@ -6,6 +6,7 @@
 source flow/lib/setup.tcl
 source flow/lib/clock_branches.tcl
 source flow/crd_engine/slew_swap.tcl
+source flow/crd_engine/buffer_straps.tcl
 source flow/lib/eco_repair.tcl
 read_db $build/routed.odb
 set access_file $build/eco_access_nets.txt
@@ -77,9 +78,10 @@ report_repair "routed, extracted"
 # guess with margin and has not been compared with a typical-corner run.
 set slow_clock_pin [get_pins {g_lane[33].u_lane.g_plane[1].g_prefetched.prefetch_bit_q$_DFF_P_/CLK}]
 set clock_pin_limit 75
+set strap_moves [strap_pair_moves]
 set clean [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && \
   [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 && \
-  [get_property $slow_clock_pin slew_max] <= $clock_pin_limit}]
+  [get_property $slow_clock_pin slew_max] <= $clock_pin_limit && [llength $strap_moves] == 0}]
 if {$clean} {
   puts "eco: the routed engine needs no repair"
   write_stage eco
@@ -89,6 +91,20 @@ if {$clean} {
 global_route -start_incremental
 remove_fillers
 record_layout
+
+# Register-file clock buffers onto a VSS and VDD strap pair (flow/crd_engine/buffer_straps.tcl).
+# Each moved buffer is held at its new place while the cells it overlaps are legalized around it.
+foreach move $strap_moves {
+  lassign $move buffer x y
+  foreach cell [overlapping_cells $buffer $x $y] {
+    lappend eco_free [$cell getName]
+  }
+  puts [format "eco: %s from %.3f to %.3f um, beside %s" [$buffer getName] \
+    [expr {double([lindex [$buffer getLocation] 0]) / [$block getDbUnitsPerMicron]}] \
+    [expr {double($x) / [$block getDbUnitsPerMicron]}] $eco_free]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus LOCKED
+}
 
 # Clock pin slew
 # One prefetch flop of lane 33 reads 62 ps of clock slew at the typical corner, against 60. Its
@@ -109,6 +125,12 @@ report_repair "repaired, extracted except on changed nets"
 puts "eco: clock pin slew [get_property $slow_clock_pin slew_max] ps"
 
 place_changed
+foreach move $strap_moves {
+  [lindex $move 0] setPlacementStatus PLACED
+}
+if {[llength [strap_pair_moves]]} {
+  error "eco: register-file clock buffers still off a strap pair after placement"
+}
 unroute_changed $access_nets
 global_route -end_incremental
 route_changed $access_file $access_nets

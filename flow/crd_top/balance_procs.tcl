@@ -260,3 +260,57 @@ proc apply_padding {tap_counts branch_counts} {
   }
   return $changed
 }
+
+# Padding changes that bring the top's own registers together, with the engine columns left
+# where they are. In top-route-10's routed top the engine interfaces kept 237 to 503 ps of setup
+# slack at the slow corner and 31 to 75 ps of hold slack at the fast corner, while the port
+# budgets and the port-skew check count only from the top's registers. Each branch (hub, link
+# ports, the four spines) gets the whole number of padding buffers, within what it can give up,
+# that brings it nearest a common target at both corners; the targets are the midranges of the
+# branches' new arrivals, found again until the counts stop changing. Returns the tap counts
+# (all zero) and the branch counts.
+proc register_counts {label} {
+  global taps branches step_late step_early
+  set times {}
+  foreach buffer $branches {
+    lappend times [mean_arrivals [clock_sinks [[$buffer findITerm Y] getNet]]]
+  }
+  set counts [lrepeat [llength $branches] 0]
+  for {set round 0} {$round < 20} {incr round} {
+    set lates {}
+    set earlies {}
+    foreach time $times count $counts {
+      lappend lates [expr {[lindex $time 0] + $count * $step_late}]
+      lappend earlies [expr {[lindex $time 1] + $count * $step_early}]
+    }
+    set target_late [expr {([tcl::mathfunc::min {*}$lates] + [tcl::mathfunc::max {*}$lates]) / 2.0}]
+    set target_early [expr {([tcl::mathfunc::min {*}$earlies] + [tcl::mathfunc::max {*}$earlies]) / 2.0}]
+    set new_counts {}
+    foreach buffer $branches time $times {
+      lassign $time late early
+      set removable [llength [padding_chain $buffer]]
+      set best 0
+      set best_error {}
+      for {set count -$removable} {$count <= 40} {incr count} {
+        set error [expr {max(abs($late + $count * $step_late - $target_late), abs($early + $count * $step_early - $target_early))}]
+        if {$best_error eq "" || $error < $best_error - 1e-9} {
+          set best $count
+          set best_error $error
+        }
+      }
+      lappend new_counts $best
+    }
+    if {$new_counts eq $counts} {
+      break
+    }
+    set counts $new_counts
+  }
+  foreach buffer $branches time $times count $counts {
+    lassign $time late early
+    puts [format "balance %s: %s at %.1f ps (slow) and %.1f ps (fast), %+d buffers, then %+.1f and %+.1f ps from the targets" \
+      $label [$buffer getName] $late $early $count [expr {$late + $count * $step_late - $target_late}] \
+      [expr {$early + $count * $step_early - $target_early}]]
+  }
+  puts [format "balance %s: targets %.1f ps (slow) and %.1f ps (fast) after %d rounds" $label $target_late $target_early [expr {$round + 1}]]
+  return [list [lrepeat [llength $taps] 0] $counts]
+}

@@ -5,10 +5,15 @@
 # 49 ps later at the slow corner than that estimate, while the hub, the link registers and the
 # first column matched it. The spines of the later columns and their scan chain end flops then
 # sat 75 to 106 ps after the link registers, and sign-off's port skew failed on 39 registers.
-# Here the routed top is extracted, the columns are brought to their mean (or as near as the
-# padding that a late column can give up allows) and the branches to the columns, by whole
-# padding buffers, which are placed and given global routes. The ECO's repair session then
-# reads the result, and its detailed route wires the new nets with the rest of its changes.
+# Here the routed top is extracted and the top's own register branches (hub, link ports and
+# the four spines) are brought together at both corners by whole padding buffers, which are
+# placed and given global routes; the engine columns stay as routed (register_counts in
+# flow/crd_top/balance_procs.tcl). top-route-10's first ECO brought the columns to their mean
+# and every branch to them instead: with a buffer worth 20.1 ps at the slow corner and 9.8 ps
+# at the fast one, no count met both corners for the hub and link branches, which then sat
+# 38 ps late at the slow corner, and the extracted setup went from -5.7 ps before the
+# rebalance to -33.0 ps after it. The ECO's repair session then reads the result, and its
+# detailed route wires the new nets with the rest of its changes.
 source flow/lib/setup.tcl
 source flow/lib/eco_repair.tcl
 source flow/crd_top/balance_procs.tcl
@@ -25,7 +30,7 @@ read_extracted $build/routed.odb
 
 balance_setup
 report_balance "routed, extracted"
-lassign [balance_counts "routed, extracted" mean] tap_counts branch_counts
+lassign [register_counts "routed, extracted"] tap_counts branch_counts
 
 global_route -start_incremental
 remove_fillers

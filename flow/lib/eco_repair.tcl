@@ -45,8 +45,9 @@ proc net_pins {net} {
 
 # Cells and nets as routed, to compare with after the repair
 proc record_layout {} {
-  global eco_masters eco_routed_pins
+  global eco_masters eco_routed_pins eco_free
   set block [ord::get_db_block]
+  set eco_free {}
   set eco_masters {}
   foreach inst [$block getInsts] {
     dict set eco_masters [$inst getName] [[$inst getMaster] getName]
@@ -59,9 +60,10 @@ proc record_layout {} {
   }
 }
 
-# Legal places for new and resized cells only; every other cell stays where it was routed
+# Legal places for new and resized cells only, and for cells that a level's ECO script names in
+# eco_free; every other cell stays where it was routed
 proc place_changed {} {
-  global eco_masters
+  global eco_masters eco_free
   set block [ord::get_db_block]
   set locked {}
   set added 0
@@ -72,12 +74,12 @@ proc place_changed {} {
       incr added
     } elseif {[dict get $eco_masters $name] ne [[$inst getMaster] getName]} {
       incr resized
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $eco_free $name] < 0} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  puts "eco: $added cells added, $resized resized, [expr {[dict size $eco_masters] + $added - [llength [$block getInsts]]}] removed"
+  puts "eco: $added cells added, $resized resized, [expr {[dict size $eco_masters] + $added - [llength [$block getInsts]]}] removed, [llength $eco_free] free to move"
   move_off_blocks
   detailed_placement
   foreach inst $locked {

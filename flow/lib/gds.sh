@@ -2,7 +2,7 @@
 # GDS of one level: the routed DEF merged with the cells' layouts (and the level below's GDS)
 set -euo pipefail
 design=$1
-build=build/$design
+build=${BUILD_DIR:-build/$design}
 platform=$FLOW_HOME/platforms/asap7
 lef=$platform/lef
 
