@@ -101,3 +101,29 @@ write_stage eco
 # Timing on the routed result
 read_extracted $build/eco.odb
 report_repair "rerouted, extracted"
+
+# A further round where the rerouted top still misses setup, hold, slew or capacitance
+# (flow/crd_top/eco_round.tcl), from a copy of this stage's result, with up to two attempts.
+set clean [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && \
+  [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+if {!$clean} {
+  file copy -force $build/eco.odb $build/eco_round_input.odb
+  file delete $build/eco_round_access_nets.txt
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
+    puts "eco: further round, attempt $attempt"
+    set failed [catch {exec openroad -no_init -exit flow/crd_top/eco_round.tcl >& $build/eco_round_$attempt.log}]
+    set log [open $build/eco_round_$attempt.log]
+    foreach line [split [read $log] \n] {
+      if {[string match "eco:*" $line] || [string match "worst slack*" $line] || [string match "tns*" $line]} {
+        puts $line
+      }
+    }
+    close $log
+    if {!$failed} {
+      break
+    }
+    if {$attempt == 2 || ![file exists $build/eco_round_access_nets.txt]} {
+      error "eco: the further round failed (eco_round_$attempt.log)"
+    }
+  }
+}
