@@ -98,7 +98,7 @@ build/%/routed.odb: build/%/global_route.odb $(call stamp,flow/lib/detail_route.
 build/%/eco.odb: build/%/routed.odb $(call stamp,flow/lib/eco.tcl flow/lib/eco.sh flow/lib/eco_repair.tcl)
 	$(call run_stage,$*,flow/lib/eco.sh,eco)
 
-build/crd_engine/eco.odb: $(call stamp,flow/crd_engine/eco.tcl flow/crd_engine/buffer_straps.tcl flow/crd_engine/slew_swap.tcl flow/lib/clock_branches.tcl)
+build/crd_engine/eco.odb: $(call stamp,flow/crd_engine/eco.tcl flow/crd_engine/buffer_straps.tcl flow/crd_engine/eco_clock.tcl flow/crd_engine/clock_pins_typical.tcl flow/crd_engine/slew_swap.tcl flow/lib/clock_branches.tcl)
 build/crd_engine/clock.odb: $(call stamp,flow/lib/clock_branches.tcl)
 build/crd_top/eco.odb: $(call stamp,flow/crd_top/eco.tcl flow/crd_top/eco_balance.tcl flow/crd_top/balance_procs.tcl flow/crd_top/eco_round.tcl)
 

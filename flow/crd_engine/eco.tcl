@@ -8,6 +8,24 @@ source flow/lib/clock_branches.tcl
 source flow/crd_engine/slew_swap.tcl
 source flow/crd_engine/buffer_straps.tcl
 source flow/lib/eco_repair.tcl
+
+# Flop clock pin slew at the typical corner (flow/crd_engine/eco_clock.tcl), on the stage's
+# result, in sessions of its own, with up to three attempts (DRT-1231, as in the stage)
+proc clock_round {} {
+  global build
+  file delete $build/eco_clock_access_nets.txt
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {exec openroad -no_init -exit flow/crd_engine/eco_clock.tcl >& $build/eco_clock_$attempt.log}]} {
+      puts "eco: clock pin round done in attempt $attempt (eco_clock_$attempt.log)"
+      return
+    }
+    if {![file exists $build/eco_clock_access_nets.txt]} {
+      break
+    }
+  }
+  error "eco: the clock pin round failed (eco_clock_$attempt.log)"
+}
+
 read_db $build/routed.odb
 set access_file $build/eco_access_nets.txt
 set access_nets [read_access_nets $access_file]
@@ -85,6 +103,7 @@ set clean [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && \
 if {$clean} {
   puts "eco: the routed engine needs no repair"
   write_stage eco
+  clock_round
   return
 }
 
@@ -144,3 +163,5 @@ puts "eco: clock pin slew [get_property $slow_clock_pin slew_max] ps"
 
 # Pins still just over the slew limit get a faster driver of the same footprint
 finish_slew_swap
+
+clock_round
