@@ -128,3 +128,6 @@ What is left
   them after the fact.
 - DRT-1231 on scan-enable pins stopped the ECO's route in both levels this time; the
   engine's fourth attempt, with every scan-enable net rerouted, went through.
+
+The stage was run again on this run's routed database with the top's register branches
+balanced in place of the engine columns: ``top-eco-10``.

@@ -24,40 +24,39 @@ Tcl flow that takes both levels from synthesis through scan, clock trees,
 routing, an ECO stage and GDS, with the project's own checks beside the sign-off
 command. It is **not signed off**.
 
-The engine of record (`engine-route-6`, then its ECO stage in `engine-eco-7`) is
-**SIGNOFF OPEN** with 27 checks passed, among them equivalence, gate-level runs,
-DRC, LVS, routing, power, crossings, clocks, electrical, mutants and coverage, and
-timing met at every mode and corner (setup +7.7 ps, hold +4.8 ps, extracted). Only
-its static drop is open: with the register files at the specification's 2 mW (the
-kit's fake Liberty gave 6 mW) it reads 0.87% against its 0.4% share
-(`engine-ir-9`), at clock buffers at row ends beside the macros. The engine grid now
-has M5 straps every 2.7 um and those buffers on a strap (0.28% in a probe). The
-engine rebuilt with that grid (`engine-route-9`) routed to 0 violations on its third
-start (the first two were ended by the machine's memory limit), and its ECO stage
-routed clean (setup +2.0 ps, hold +6.1 ps, extracted) once every scan-enable net was
-rerouted with the changed ones. Sign-off's power and drop checks on it read 48.0 mW,
-0.282% on VDD (met) and 0.535% on VSS (not met), the VSS drop at two register-file
-clock buffers that the clock stage puts on a VDD strap far from a VSS strap. Its LEF
-is identical to `engine-eco-7`'s; its full sign-off was not run in this release.
+The engine of record is `engine-eco-10` (the layout of `engine-route-9` after its ECO
+stage): **SIGNOFF PASS crd_engine**, 28 checks passed, among them equivalence, gate-level
+runs, DRC, LVS, routing, crossings, clocks, electrical, power, static drop, mutants and
+coverage, with timing met at every mode and corner (setup +0.127 ps at the slow corner,
+hold +3.9 ps at the fast corner, extracted; the setup margin is a fraction of a
+picosecond). Its ECO stage moves the register-file clock buffers onto a VSS and VDD
+strap pair (the static drop on VSS went from 0.535% to 0.226% of the supply against
+the engine's 0.4% share; VDD 0.282%) and buffers flop clock pins that read over 57 ps
+at the typical corner (three did, at up to 60.65 ps against sign-off's 60 ps).
 
 The engine's timing views were written without its extracted wires until
 `engine-views-9`, which put its flops about 70 ps early at the slow corner, so every
 top result before `top-route-9` was balanced and timed against wrong views. The top
-of record is `top-route-9`, built with the corrected views: its `signoff run` passed
-22 checks, among them DRC, LVS, equivalence, gate-level runs, mutants, coverage,
-power and electrical, with hold met everywhere. Its misses were traced in
-`top-route-10`: the detailed router took up to 50 um of a wide trunk segment onto
-M2, which left engine columns 1 to 3 and their spines up to 113 ps later than the
-balance's global-route estimate (so the scan chain end flops there sat 75 to 106 ps
-from the port registers' mean), and two chains ended on `ahb_hclk` flops through a
-core_clk latch (the crossings miss). The flow now ends every chain on a core flop,
-gives fail flags on an inner tree net their own leaf, and rebalances the clock on
-the extracted routed top in its ECO stage. `top-route-10` was built with these
-changes and routed to 0 violations; its ECO and sign-off figures are in its run
-record where they were reached. Open at the top: setup -17.7 ps on 10 link input
-registers, one M4 spacing marker beside the trunk, the crossings, port register
-skew and fail-flag clock slew of `top-route-9`, the static drop (a 'tool:' row) and
-`levels`.
+of record is `top-route-9`, built with the corrected views and with `engine-eco-7`'s
+layout: its `signoff run` passed 22 checks, among them DRC, LVS, equivalence,
+gate-level runs, mutants, coverage, power and electrical, with hold met everywhere.
+Its misses were traced in `top-route-10`: the detailed router took up to 50 um of a
+wide trunk segment onto M2, which left engine columns 1 to 3 and their spines up to
+113 ps later than the balance's global-route estimate (so the scan chain end flops
+there sat 75 to 106 ps from the port registers' mean), and two chains ended on
+`ahb_hclk` flops through a core_clk latch (the crossings miss). The flow now ends
+every chain on a core flop, gives fail flags on an inner tree net their own leaf,
+and rebalances the clock on the extracted routed top in its ECO stage.
+`top-route-10` was built with these changes and routed to 0 violations. Its ECO
+(`top-eco-10`) balanced the top's own register branches, leaving the engine columns
+where they were routed (the engine interfaces keep 237 ps of setup and 31 ps of hold
+slack), and routed clean on its third attempt, but read setup -31.7 ps and 81 clock
+pin slew misses on `ahb_hclk` leaf nets that its clock stage let span up to 409 um,
+out to the new `ahb_hclk` lockup latches; it was not signed off. Open at the top:
+setup -17.7 ps on 10 link input registers, one M4 spacing marker beside the trunk,
+the crossings, port register skew and fail-flag clock slew of `top-route-9`, the
+static drop (a 'tool:' row), `levels` (no top yet holds the signed-off engine), and
+the `ahb_hclk` leaves of the rebuilt top.
 
 **RTL freeze** was declared at an earlier release and stands. No report, review
 or failing test of this release calls for an RTL change: the open items are
@@ -87,12 +86,12 @@ below names the run record in `runs/` that made it.
 | engine flops | 7,000 | 6,856 | `engine-place-2` |
 | top flops | 6,000 | 6,076 | `top-place-1` |
 | scan chains | 64, at most 1,000 flops, within 10% | 64 of 950 to 951 flops, 68 latches, each ending on the core flop nearest its port; flush of 79,993 bits passed on the final netlists | `top-route-7`, `top-eco-8` |
-| engine routing | no overflow, no violations | 0 overflowed edges at global route; 0 violations after 9 passes, and after the ECO's reroute; sign-off DRC and LVS pass | `engine-route-6`, `engine-eco-7` |
+| engine routing | no overflow, no violations | 0 overflowed edges at global route; 0 violations after the ECO reroutes; sign-off routing, DRC and LVS pass | `engine-route-9`, `engine-eco-10` |
 | engine utilization outside the macros | 54% at start | 52.3% at the floorplan | `power-estimate-1` |
 | power at the workload, estimate at placement | (for the grid) | 463 mW at TT, 3.2 W/mm2 | `power-estimate-1` |
-| static IR, top share / engine share | 2.0% / 0.4% | register files at 2 mW: top 1.22% VDD and 0.66% VSS over the engines with their current spread (own check, on the top of `top-eco-8`; sign-off's check joins each engine at one node and read 5.85% with the engines at 85.1 mW); engine 0.873% VDD, 0.901% VSS on `engine-eco-7`, and 0.282% VDD, 0.535% VSS (sign-off's `--only power,ir`) on `engine-route-9` with the new grid | `engine-ir-9`, `engine-route-9` |
+| static IR, top share / engine share | 2.0% / 0.4% | register files at 2 mW: top 1.22% VDD and 0.66% VSS over the engines with their current spread (own check, on the top of `top-eco-8`; sign-off's check joins each engine at one node and read 5.85% with the engines at 85.1 mW); engine 0.873% VDD, 0.901% VSS on `engine-eco-7`, 0.282% VDD, 0.535% VSS on `engine-route-9` with the new grid, and 0.282% VDD, 0.226% VSS (sign-off's ir, passed) on `engine-eco-10` | `engine-ir-9`, `engine-route-9`, `engine-eco-10` |
 | top port register skew | 30 ps from the mean (sign-off's bar 47 ps) | 91.3 ps at the slow corner (39 of 649 over), 98.3 ps at the fast corner (29 over) | `top-route-9` |
-| engine timing, sign-off, extracted | 0 | setup +7.7 ps, hold +4.8 ps, every mode and corner | `engine-eco-7` |
+| engine timing, sign-off, extracted | 0 | setup +0.127 ps, hold +3.9 ps, every mode and corner; SIGNOFF PASS | `engine-eco-10` |
 | top routing | no overflow, no violations | 0 overflowed edges at global route; 0 violations after 7 passes and after the ECO's reroute; sign-off's router check finds 1 M4 spacing marker beside the trunk; DRC and LVS pass | `top-route-9` |
 | top timing, sign-off, extracted | 0 | setup -17.7 ps on 10 link inputs (func and bist, slow), hold met at every mode and corner, with the corrected engine views | `top-route-9` |
 | top flat timing, routed both levels | -47 ps | between registers: setup -8.5 ps (an engine's scan output into a top lockup latch, func and bist, slow), hold +5 ps; port paths against the flat mean, which the engines' flops pull about 100 ps later: setup -106 ps on 587 link inputs (slow), hold -41 ps on 127 res_data outputs (fast) | `top-eco-8` |
