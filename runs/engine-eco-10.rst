@@ -88,3 +88,32 @@ margin is a fraction of a picosecond; the ECO's own extraction read the same +0.
 This is the engine of record from here on. The top of record (``top-route-9``) was built,
 balanced and signed off with ``engine-eco-7``'s layout and views, so its GDS holds the
 older engine; no top has yet been signed off on this engine.
+
+Own checks with this engine
+---------------------------
+
+Run on the final netlists of this engine and of the top of record (``top-route-9``'s
+sign-off netlist, which holds ``engine-eco-7``'s ports; the engine's ports and chains are
+unchanged):
+
+- ``make scan-view scan-flush handoff-tap``: 64 chains of 950 to 951 flops, 68 lockup
+  latches, none broken; the flush checked 79,993 bits over 2,200 shift cycles; both TAP
+  sequences passed on the RTL and the netlists, and BIST from the hand-off sequence ended
+  after 7,162 core cycles.
+- ``make flat-timing`` (``scripts/flat_timing.tcl``, both levels' sign-off netlists and
+  parasitics, with today's SDC): func and bist alike, setup -78 ps (506 endpoints, link
+  inputs such as ``snap_data[11]``, against the flat mean that the engines' flops pull
+  later) and -17 ps between registers at the slow corner; hold -379 ps at the slow and
+  -197 ps at the fast corner, worst on ``scratch_q[27]`` into ``scan_lockup_out_20`` and
+  ``register_request_q`` into ``scan_lockup_out_61``: the core_clk latches at the scan
+  ports that ``top-route-9`` still has, whose SDC bound was removed with them from the
+  flow (so today's SDC does not bound them), with 59 hold misses in all at the fast
+  corner. Shift: setup met, hold +8 ps at the slow corner and -22 ps at the fast one
+  (44 endpoints; between registers +7 ps). About 5,660 drivers had no parasitics in each
+  session, as in the earlier flat runs.
+- ``make check-targets`` on this engine and the top of record: SLVT share 3.1% in the
+  engine, 1.3% in the top, 3.0% over both (at most 32%); channel width 8.21 um (at most
+  12); no pin off its edge at either level; engine utilization at the start of placement
+  52.3% against 54 +- 1% (a listed miss); drop of both levels added 6.14% (0.28% engine +
+  5.85% top) against 2.4%, the top's figure being sign-off's, which joins each engine's
+  current at one node (the 'tool:' row for the top's drop).
