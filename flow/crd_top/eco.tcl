@@ -6,6 +6,7 @@
 source flow/lib/setup.tcl
 source flow/lib/eco_repair.tcl
 set access_file $build/eco_access_nets.txt
+set eco_neighbour_scan_inputs 1
 set access_nets [read_access_nets $access_file]
 
 # Clock balance on the extracted routed top, in a session of its own (flow/crd_top/eco_balance.tcl).
@@ -102,28 +103,29 @@ write_stage eco
 read_extracted $build/eco.odb
 report_repair "rerouted, extracted"
 
-# A further round where the rerouted top still misses setup, hold, slew or capacitance
-# (flow/crd_top/eco_round.tcl), from a copy of this stage's result, with up to two attempts.
+# A further round where the rerouted top still misses setup, hold, slew or capacitance. It runs
+# in this session, whose global router holds routes for every net: a session of its own on the
+# written result stopped in its repair with RSZ-0074 on a net that the first round had made,
+# which had no global route to estimate from (runs/top-eco-10.rst). A route that loses pin
+# access here fails the stage as in the first round, and the next attempt lists the net.
 set clean [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && \
   [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
 if {!$clean} {
-  file copy -force $build/eco.odb $build/eco_round_input.odb
-  file delete $build/eco_round_access_nets.txt
-  for {set attempt 1} {$attempt <= 2} {incr attempt} {
-    puts "eco: further round, attempt $attempt"
-    set failed [catch {exec openroad -no_init -exit flow/crd_top/eco_round.tcl >& $build/eco_round_$attempt.log}]
-    set log [open $build/eco_round_$attempt.log]
-    foreach line [split [read $log] \n] {
-      if {[string match "eco:*" $line] || [string match "worst slack*" $line] || [string match "tns*" $line]} {
-        puts $line
-      }
-    }
-    close $log
-    if {!$failed} {
-      break
-    }
-    if {$attempt == 2 || ![file exists $build/eco_round_access_nets.txt]} {
-      error "eco: the further round failed (eco_round_$attempt.log)"
-    }
-  }
+  puts "eco: further round"
+  global_route -start_incremental
+  record_layout
+  repair_design -slew_margin 10 -cap_margin 10
+  set_dont_use $hold_buffer_cells
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+  unset_dont_use $hold_buffer_cells
+  repair_timing -hold -hold_margin 8
+  set_dont_use $hold_buffer_cells
+  report_repair "round, repaired, extracted except on changed nets"
+  place_changed
+  unroute_changed $access_nets
+  global_route -end_incremental
+  route_changed $access_file $access_nets
+  write_stage eco
+  read_extracted $build/eco.odb
+  report_repair "round, rerouted, extracted"
 }

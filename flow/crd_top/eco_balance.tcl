@@ -17,6 +17,7 @@
 source flow/lib/setup.tcl
 source flow/lib/eco_repair.tcl
 source flow/crd_top/balance_procs.tcl
+source flow/crd_top/clock_leaves.tcl
 read_db $build/routed.odb
 
 set ::clock_tree_built 1
@@ -37,6 +38,12 @@ remove_fillers
 record_layout
 set changed [apply_padding $tap_counts $branch_counts]
 puts "eco balance: $changed padding buffers added or taken out"
+# ahb_hclk leaves (flow/crd_top/clock_leaves.tcl): its lockup latches beside their source flops,
+# and its registers on short leaves of at most 12 within a span of 20 um
+set moved [llength [move_lockup_latches ahb_hclk]]
+set split [split_clock_leaves ahb_hclk ahb_leaf 12 20]
+puts "eco balance: $moved ahb_hclk lockup latches moved, $split ahb_hclk leaf buffers added"
+incr changed [expr {$moved + $split}]
 if {$changed} {
   place_changed
   # The repair session routes the scan-enable nets again; here only the changed nets lose wires.

@@ -45,12 +45,14 @@ proc net_pins {net} {
 
 # Cells and nets as routed, to compare with after the repair
 proc record_layout {} {
-  global eco_masters eco_routed_pins eco_free
+  global eco_masters eco_routed_pins eco_free eco_locations
   set block [ord::get_db_block]
   set eco_free {}
   set eco_masters {}
+  set eco_locations {}
   foreach inst [$block getInsts] {
     dict set eco_masters [$inst getName] [[$inst getMaster] getName]
+    dict set eco_locations [$inst getName] [$inst getLocation]
   }
   set eco_routed_pins {}
   foreach net [$block getNets] {
@@ -122,6 +124,15 @@ proc unroute_changed {access_nets {scan_enable 1}} {
       }
     }
   }
+  # Scan inputs beside changed cells
+  # top-eco-10's route stopped twice on a scan input pin without access point (DRT-1231), each
+  # on a flop that no edit had touched. A level that sets eco_neighbour_scan_inputs routes again
+  # the scan-input nets of the scan flops that abut a new, resized or moved cell in its row or
+  # overlap one in the rows above and below.
+  global eco_neighbour_scan_inputs
+  if {[info exists eco_neighbour_scan_inputs] && $eco_neighbour_scan_inputs} {
+    incr rerouted [unroute_neighbour_scan_inputs]
+  }
   foreach name $access_nets {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -131,6 +142,53 @@ proc unroute_changed {access_nets {scan_enable 1}} {
     }
   }
   puts "eco: $rerouted routed nets to route again"
+}
+
+proc unroute_neighbour_scan_inputs {} {
+  global eco_masters eco_locations
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [expr {round(0.5 * $dbu)}]
+  # Scan flops by row
+  set rows [dict create]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    if {![dict exists $eco_masters $name] || [dict get $eco_masters $name] ne [[$inst getMaster] getName] || \
+      [dict get $eco_locations $name] ne [$inst getLocation]} {
+      lappend changed $inst
+    }
+  }
+  set flops {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set height [$box getDY]
+    foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [expr {[$box yMin] + $height}]] {
+      if {![dict exists $rows $y]} {
+        continue
+      }
+      foreach entry [dict get $rows $y] {
+        lassign $entry x0 x1 flop
+        if {$x1 + $gap >= [$box xMin] && $x0 - $gap <= [$box xMax] && $flop ne $inst} {
+          dict set flops [$flop getName] $flop
+        }
+      }
+    }
+  }
+  set rerouted 0
+  dict for {name flop} $flops {
+    set net [[$flop findITerm SI] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "eco: [llength $changed] changed cells, scan inputs of [dict size $flops] flops beside them routed again ($rerouted nets)"
+  return $rerouted
 }
 
 # Nets named in an earlier attempt's access file
