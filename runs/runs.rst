@@ -72,11 +72,12 @@ engine-route-9   routed ECO   +2.0       0.0       +6.1      0        0     n/r 
 top-route-10     global route -16.8      -0.15     -16.5     0        n/a   n/r       ``top-route-10.rst``
 engine-eco-10    routed ECO   +0.1       0.0       +3.9      n/a      0     n/r       ``engine-eco-10.rst``
 top-eco-10       routed ECO   -31.7      -1.06     -4.1      n/a      0     n/r       ``top-eco-10.rst``
+top-eco-11       routed ECO   -23.1      -0.41     +3.0      n/a      0     n/r       ``top-eco-11.rst``
 ================ ============ ========== ========= ========= ======== ===== ========= ==========================
 
 n/r: not recorded for that run. n/a: does not apply.
 For the ECO row of ``engine-route-9`` the timing is the ECO stage's own extraction after
 its reroute (slow and fast corners loaded together). For ``top-route-10`` the row is the
-routing stage's estimate after repair at global route. For ``engine-eco-10`` and ``top-eco-10`` the
+routing stage's estimate after repair at global route. For ``engine-eco-10``, ``top-eco-10`` and ``top-eco-11`` the
 timing is the ECO stage's own extraction after its last reroute (slow and fast corners
 loaded together); ``engine-eco-10``'s sign-off figures are in its record.

@@ -10,10 +10,10 @@ decisions return to the frame merger. It runs at 1.0625 GHz in ASAP7, with 80
 register-file macros, an AHB-Lite port for configuration and counters, and a
 TAP for memory BIST and scan setup.
 
-![crd_top routed: west hub, spine and two rows of four engines](doc/images/crd_top_routed.png)
+![crd_top routed: west hub, spine and two rows of four engines](doc/images/crd_top_eco11.png)
 
-The picture is the routed top with the eight engine abstracts (run `top-route-9`
-in `runs/`, before its ECO), drawn by `scripts/layout_picture.py` from its DEF: the
+The picture is the routed top with its fillers and the eight engine abstracts (run
+`top-eco-11` in `runs/`), drawn by `scripts/layout_picture.py` from its DEF: the
 50.76 um hub on the west, the spine and two rows of four engines.
 
 ## Status
@@ -36,27 +36,22 @@ at the typical corner (three did, at up to 60.65 ps against sign-off's 60 ps).
 
 The engine's timing views were written without its extracted wires until
 `engine-views-9`, which put its flops about 70 ps early at the slow corner, so every
-top result before `top-route-9` was balanced and timed against wrong views. The top
-of record is `top-route-9`, built with the corrected views and with `engine-eco-7`'s
-layout: its `signoff run` passed 22 checks, among them DRC, LVS, equivalence,
-gate-level runs, mutants, coverage, power and electrical, with hold met everywhere.
-Its misses were traced in `top-route-10`: the detailed router took up to 50 um of a
-wide trunk segment onto M2, which left engine columns 1 to 3 and their spines up to
-113 ps later than the balance's global-route estimate (so the scan chain end flops
-there sat 75 to 106 ps from the port registers' mean), and two chains ended on
-`ahb_hclk` flops through a core_clk latch (the crossings miss). The flow now ends
-every chain on a core flop, gives fail flags on an inner tree net their own leaf,
-and rebalances the clock on the extracted routed top in its ECO stage.
-`top-route-10` was built with these changes and routed to 0 violations. Its ECO
-(`top-eco-10`) balanced the top's own register branches, leaving the engine columns
-where they were routed (the engine interfaces keep 237 ps of setup and 31 ps of hold
-slack), and routed clean on its third attempt, but read setup -31.7 ps and 81 clock
-pin slew misses on `ahb_hclk` leaf nets that its clock stage let span up to 409 um,
-out to the new `ahb_hclk` lockup latches; it was not signed off. Open at the top:
-setup -17.7 ps on 10 link input registers, one M4 spacing marker beside the trunk,
-the crossings, port register skew and fail-flag clock slew of `top-route-9`, the
-static drop (a 'tool:' row), `levels` (no top yet holds the signed-off engine), and
-the `ahb_hclk` leaves of the rebuilt top.
+top result before `top-route-9` was balanced and timed against wrong views. The latest
+top is `top-eco-11`, the ECO of `top-route-10`'s routed top (built with the corrected
+views, chains that end on core flops, and the clock rebalanced on the extracted route)
+with the signed-off engine inside. Its ECO stage moved the `ahb_hclk` lockup latches
+beside their source flops, put the `ahb_hclk` registers on short cluster leaves (the
+slow corner had read up to 658 ps of clock slew there), and ran a second repair round in
+the same session. Its `signoff run` passed 23 checks, among them `levels`, `crossings`,
+LVS, equivalence, gate-level runs, mutants, coverage and power, with port
+register skew within 35.3 ps of the mean at every corner (bar 47.05 ps) and hold met
+everywhere; it is **SIGNOFF FAIL**: `drc` (1,583 M4.W.3 markers over the engine rows,
+not yet traced), `routing` (8 M4 spacing markers beside the trunk), `electrical` (the
+moved latches' data nets still run through their old repeaters, up to 735 ps of slew),
+and, on the pending list, `slack` (setup -20.1 ps on `res_ready`'s fan-out to the result
+registers), `clocks` (clock pin slew up to 79.9 ps at the typical corner on one TAP leaf
+and one spine register) and `ir` (a 'tool:' row). `top-route-9` (with `engine-eco-7`)
+passed `drc` but missed `levels`, `crossings` and port skew.
 
 **RTL freeze** was declared at an earlier release and stands. No report, review
 or failing test of this release calls for an RTL change: the open items are
@@ -75,7 +70,7 @@ below names the run record in `runs/` that made it.
 |---|---|---|---|
 | frame interval at the iteration cap | 448 cycles | 428 | `bench-top-1` |
 | result latency from the last snapshot beat | 512 cycles | 464 (470 by stage count) | `bench-top-1` |
-| memory BIST from the TAP | 50,000 cycles | 5,206 mid-traffic (RTL bench); 7,162 from the hand-off sequence on the final netlists | `bench-top-1`, `top-eco-8` |
+| memory BIST from the TAP | 50,000 cycles | 5,206 mid-traffic (RTL bench); 7,162 from the hand-off sequence on the final netlists | `bench-top-1`, `top-eco-11` |
 | bench runs passing (crd_top, crd_engine) | all | 12 of 12 at both levels | `mutants-top-3` |
 | mutants caught, all / control (crd_top) | 85% / 70% | 93.3% / 100% | `mutants-top-3` |
 | mutants caught, all / control (crd_engine) | 85% / 70% | 93.3% / 90% | `mutants-engine-2` |
@@ -85,15 +80,15 @@ below names the run record in `runs/` that made it.
 | top cells, own logic | about 15,000 (limit 30,000 x 1.5) | 22,939 after synthesis | `top-route-1` |
 | engine flops | 7,000 | 6,856 | `engine-place-2` |
 | top flops | 6,000 | 6,076 | `top-place-1` |
-| scan chains | 64, at most 1,000 flops, within 10% | 64 of 950 to 951 flops, 68 latches, each ending on the core flop nearest its port; flush of 79,993 bits passed on the final netlists | `top-route-7`, `top-eco-8` |
+| scan chains | 64, at most 1,000 flops, within 10% | 64 of 950 to 951 flops, 67 latches, each ending on a core flop; flush of 79,993 bits passed on the final netlists | `top-route-7`, `top-eco-11` |
 | engine routing | no overflow, no violations | 0 overflowed edges at global route; 0 violations after the ECO reroutes; sign-off routing, DRC and LVS pass | `engine-route-9`, `engine-eco-10` |
 | engine utilization outside the macros | 54% at start | 52.3% at the floorplan | `power-estimate-1` |
 | power at the workload, estimate at placement | (for the grid) | 463 mW at TT, 3.2 W/mm2 | `power-estimate-1` |
 | static IR, top share / engine share | 2.0% / 0.4% | register files at 2 mW: top 1.22% VDD and 0.66% VSS over the engines with their current spread (own check, on the top of `top-eco-8`; sign-off's check joins each engine at one node and read 5.85% with the engines at 85.1 mW); engine 0.873% VDD, 0.901% VSS on `engine-eco-7`, 0.282% VDD, 0.535% VSS on `engine-route-9` with the new grid, and 0.282% VDD, 0.226% VSS (sign-off's ir, passed) on `engine-eco-10` | `engine-ir-9`, `engine-route-9`, `engine-eco-10` |
-| top port register skew | 30 ps from the mean (sign-off's bar 47 ps) | 91.3 ps at the slow corner (39 of 649 over), 98.3 ps at the fast corner (29 over) | `top-route-9` |
+| top port register skew | 30 ps from the mean (sign-off's bar 47 ps) | core_clk 30.1 ps at the slow corner, 35.3 ps at the fast corner, 0 of 650 over (sign-off) | `top-eco-11` |
 | engine timing, sign-off, extracted | 0 | setup +0.127 ps, hold +3.9 ps, every mode and corner; SIGNOFF PASS | `engine-eco-10` |
-| top routing | no overflow, no violations | 0 overflowed edges at global route; 0 violations after 7 passes and after the ECO's reroute; sign-off's router check finds 1 M4 spacing marker beside the trunk; DRC and LVS pass | `top-route-9` |
-| top timing, sign-off, extracted | 0 | setup -17.7 ps on 10 link inputs (func and bist, slow), hold met at every mode and corner, with the corrected engine views | `top-route-9` |
+| top routing | no overflow, no violations | 0 overflowed edges at global route; 0 violations after the ECO's two reroutes; sign-off's router check finds 8 M4 spacing markers beside the trunk; LVS passes, DRC fails (1,583 M4.W.3 markers) | `top-eco-11` |
+| top timing, sign-off, extracted | 0 | setup -20.1 ps on 40 endpoints of `res_ready`'s fan-out (func and bist, slow), hold +2.5 ps, every mode and corner | `top-eco-11` |
 | top flat timing, routed both levels | -47 ps | between registers: setup -8.5 ps (an engine's scan output into a top lockup latch, func and bist, slow), hold +5 ps; port paths against the flat mean, which the engines' flops pull about 100 ps later: setup -106 ps on 587 link inputs (slow), hold -41 ps on 127 res_data outputs (fast) | `top-eco-8` |
 
 Open items are listed in `signoff/pending` with their figures and causes, and
