@@ -121,17 +121,27 @@ Sign-off
   trunk nets and the balance's padding nets (``clock_spine_1_delay_net_4``,
   ``clock_spine_buffer_0_balance_net_2``) or signal nets (``_16775_``, ``net8926``).
 - ``drc``: 1,583 M4.W.3 markers (an M4 vertical width that is an even multiple of the
-  minimum), in clusters of 4 to 112 at x = 53 to 542 um along engine edges and in the
-  engine rows. Not traced in this run; ``top-route-9`` passed ``drc`` with ``engine-eco-7``
-  inside.
+  minimum), in clusters of 4 to 112 at x = 53 to 542 um over the engine rows. The three
+  looked at in KLayout lie on the engine's own M4-M5 via arrays
+  (``VIA_via4_5_216_96_2_1_250_58``, whose M4 enclosure is 216 x 96 nm, four minimum
+  widths high; the engine cell holds 1,046 of them), which ``engine-eco-10``'s own ``drc``
+  run does not flag (0 M4.W.3 markers). The cause was not traced; ``top-route-9`` passed
+  ``drc`` with ``engine-eco-7`` inside.
 - ``ir`` ('tool:' row, tried again): 3.31% on VDD (23.1 mV at ``u_engine_1``'s centre) and
   2.64% on VSS, the whole engine current again joined at one node.
 
 Also with this top's final netlist and ``engine-eco-10``'s (``make scan-view scan-flush
 handoff-tap``): scan view 64 chains of 950 to 951 flops, 67 lockup latches; flush of 79,993
 bits passed; the TAP sequences and the memory BIST from the TAP (done after 7,162 core
-cycles) passed on the RTL and the netlists. Flat timing, ``check-targets`` and the
-project's drop check were not run on this top.
+cycles) passed on the RTL and the netlists.
+
+Flat timing (``make flat-reports`` into ``build/flat13``, three sessions at a time, each
+level's sign-off netlist and parasitics, the engine linked eight times): func and bist at
+the slow corner setup -34.0 ps (TNS -1.079 ns, 102 endpoints, worst ``res_ready`` into
+``u_result.res_data[105]``, as at sign-off but against the flat mean register arrival,
+which includes the engines' flops), 0.000 ns between registers; hold met in every mode and
+corner (worst +3 ps at the fast corner, +11 ps at the slow one); shift setup +785 ps and
+hold +4 ps. ``check-targets`` and the project's drop check were not run on this top.
 
 The routed top, with its fillers, drawn by ``scripts/layout_picture.py`` from ``final.def``:
 

@@ -89,7 +89,7 @@ below names the run record in `runs/` that made it.
 | engine timing, sign-off, extracted | 0 | setup +0.127 ps, hold +3.9 ps, every mode and corner; SIGNOFF PASS | `engine-eco-10` |
 | top routing | no overflow, no violations | 0 overflowed edges at global route; 0 violations after the ECO's two reroutes; sign-off's router check finds 8 M4 spacing markers beside the trunk; LVS passes, DRC fails (1,583 M4.W.3 markers) | `top-eco-11` |
 | top timing, sign-off, extracted | 0 | setup -20.1 ps on 40 endpoints of `res_ready`'s fan-out (func and bist, slow), hold +2.5 ps, every mode and corner | `top-eco-11` |
-| top flat timing, routed both levels | -47 ps | between registers: setup -8.5 ps (an engine's scan output into a top lockup latch, func and bist, slow), hold +5 ps; port paths against the flat mean, which the engines' flops pull about 100 ps later: setup -106 ps on 587 link inputs (slow), hold -41 ps on 127 res_data outputs (fast) | `top-eco-8` |
+| top flat timing, routed both levels | -47 ps | setup -34.0 ps on 102 endpoints of `res_ready`'s fan-out (func and bist, slow; against the flat mean, which the engines' flops pull later), met between registers; hold met in every mode and corner (worst +3 ps); shift met | `top-eco-11` |
 
 Open items are listed in `signoff/pending` with their figures and causes, and
 the run records in `runs/` say what was run and what was not.
