@@ -62,7 +62,8 @@ first attempt stopped in the third pass of its route with DRT-1231 on
 attempt was stopped by hand in its route, and the stage was run on with both nets that had
 stopped ``top-eco-10`` listed (``net12529``, ``col_ld_data[1287]``); that attempt stopped on
 a third, ``u_spine.col_ld_data[82]`` SI (``_06228_``), and the next, with three listed,
-routed clean. The neighbour step did not prevent these stops.
+routed clean. The neighbour step did not prevent these stops. The stage's script allowed
+three attempts; it now allows five (``flow/lib/eco.sh``).
 
 **After the first reroute** (extracted): setup -265.9 ps on one path, the 540 um output net
 of the moved ``scan_lockup_clock_61_1`` into ``u_spine.hd_data_q[247]`` SI, which the first
