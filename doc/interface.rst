@@ -72,7 +72,8 @@ Registers
 
 The AHB-Lite slave decodes 12 address bits. It serves 32-bit aligned accesses
 with no wait states for fabric-side registers, and with wait states for core-side
-registers while the value crosses the clock domains.
+registers while the value crosses the clock domains. Each counter and ``STATUS``
+bit follows its port event within 4 core cycles.
 
 ========= ============ ===== ============ ==============================================
 address   name         side  access       reset value
@@ -91,15 +92,15 @@ CONFIG
   Bits 2:0 are ``ITER_CAP``, the iteration cap used for frames started from now
   on. Values 1 to 4 are used as written; 0 is used as 1 and 5 to 7 as 4. The
   register reads back what was written. Other bits read as zero and ignore writes.
-  A new value reaches the core within about 30 ns and takes effect at the next
-  frame start.
+  A new value reaches the core within 30 ns of the write and takes effect at the
+  next frame start.
 
 STATUS
   Bit 0 is ``MALFORMED``, set when a malformed frame is dropped and cleared by
-  writing 1 to it. Bit 1 is ``BIST_RUNNING``. Bit 2 is ``BUSY``, high while a frame
-  is loading, decoding or reading out, or a result is in the buffer. Other bits
-  read as zero. A clear and a new malformed frame in the same core cycle leave the
-  bit set.
+  writing 1 to it. Bit 1 is ``BIST_RUNNING``. Bit 2 is ``BUSY``, high from the
+  transfer of a snapshot's beat 0 until its result's ``res_last`` is taken, or
+  until the frame is dropped or abandoned. Other bits read as zero. A clear and a
+  new malformed frame in the same core cycle leave the bit set.
 
 SCRATCH
   A 32-bit register with no effect, for bus tests.
@@ -121,7 +122,7 @@ case                                        response
 a multiple of 4
 address above 0x01C, aligned word           OKAY, reads zero, writes ignored
 fabric-side register                        OKAY, no wait state
-core-side register, core running            wait states until the value has crossed (typically 6 to 10 fabric cycles), then OKAY
+core-side register, core running            wait states until the value has crossed (at most 10 fabric cycles with both clocks at their rated frequencies), then OKAY
 core-side register, core in reset           ERROR (two cycles), no effect
 =========================================== ==================================================
 
@@ -183,10 +184,10 @@ BIST from the TAP
 Load MBIST_START and pass through Run-Test/Idle to start a run; the run then
 proceeds on ``core_clk`` while the TAP may do anything. Every entry into
 Run-Test/Idle with MBIST_START still in the instruction register, from Update-DR
-too, starts another run once the current one has ended, so load another
-instruction after the start. Load MBIST_STATUS and scan
-its data register to read done, pass and the fail bits. A run takes about 5,200
-core cycles after the link has stopped. A start while a run is in progress is
+too, starts another run unless one is in progress, so load another instruction
+after the start. Load MBIST_STATUS and scan its data register to read done, pass
+and the fail bits. A run takes about 5,200 core cycles after the link has
+stopped. A start while the core is in reset, up to the end of its reset stage, is
 ignored.
 
 Scan

@@ -382,9 +382,10 @@ before it, so beat 44 is taken 180 cycles after beat 0. During a decode the LLR
 write port is free three cycles in every 23, and two of them take a beat, so the
 20 LLR beats of the next frame take ten passes.
 
-Beats after beat 44 of a malformed frame, and the remaining beats of a frame cut
-by a BIST request, are accepted at one a cycle and dropped. The first of them
-waits the six cycles that follow any check beat.
+Beats after beat 44 of a malformed frame are accepted at one a cycle and
+dropped. The first of them waits the six cycles that follow any check beat. The
+remaining beats of a frame cut by a BIST request are accepted after the run as in
+a load with idle engines, and dropped.
 
 The cycle figures that follow from these rules (idle load time, load time
 during a decode, frame interval and result latency) are derived in the section
@@ -419,18 +420,19 @@ Result buffer
 The winner's 20 sign words are rotated back to natural order and written into a
 result buffer of 1,280 bits plus status, which drains to ``res_data`` at the rate
 ``res_ready`` allows. ``res_valid`` stays high from the first beat to the
-transfer of ``res_last`` except while ``res_ready`` holds a beat, and the data of
-an offered beat does not change until it is taken. Once the first beat of a
-result has been offered, the result always completes through ``res_last``, BIST
-and core reset aside.
+transfer of ``res_last``, and the data of an offered beat does not change until
+it is taken. Once the first beat of a result has been offered, the result
+completes through ``res_last`` unless the core is reset.
 
 Malformed frames
 ----------------
 
 A frame whose ``snap_last`` comes before beat 44, or is missing on beat 44, is
-malformed. Beats are counted until ``snap_last``; the whole frame is dropped, its
-buffer is marked empty, the malformed counter is incremented and the sticky
-``MALFORMED`` status bit is set. The next beat starts a new frame.
+malformed. Beats are counted until ``snap_last``, and the whole frame is dropped
+and its buffer marked empty. The malformed counter is incremented and the sticky
+``MALFORMED`` status bit is set when the beat with ``snap_last`` is taken, also for
+a frame that runs past beat 44 or is cut by a BIST request. The next beat starts
+a new frame.
 
 Cycle budget
 ============
@@ -582,8 +584,8 @@ What a reset of one domain alone does:
 ============== ==================================================================
 reset          effect
 ============== ==================================================================
-core alone     frames in flight, loaded snapshots and the result being sent are lost; ``snap_ready`` and ``res_valid`` are low during the reset; counters and ``MALFORMED`` clear; the core configuration returns to defaults and is refreshed from the fabric registers within about 30 ns of the release; AHB accesses to core-side registers answer ERROR while the fabric sees the core in reset; a BIST run is abandoned (done and fail bits clear)
-fabric alone   the fabric registers return to defaults; a core-side access in progress is dropped; the core keeps running and receives the default configuration within about 30 ns, at the next frame start it takes effect
+core alone     frames in flight, loaded snapshots and the result being sent are lost; ``snap_ready`` and ``res_valid`` are low during the reset; counters and ``MALFORMED`` clear; the core configuration returns to defaults and is refreshed from the fabric registers within 30 ns of the end of the reset stage; AHB accesses to core-side registers answer ERROR while the fabric sees the core in reset; a BIST run is abandoned (done and fail bits clear); no BIST run starts when the reset ends, even with the TAP held in Run-Test/Idle with MBIST_START
+fabric alone   the fabric registers return to defaults; a core-side access in progress is dropped; the core keeps running and receives the default configuration within 30 ns of the release of ``ahb_hresetn``, at the next frame start it takes effect
 TAP alone      the TAP returns to Test-Logic-Reset with IDCODE selected; ``TEST_MODE`` clears; a BIST run in progress continues and its status stays readable
 ============== ==================================================================
 
@@ -624,7 +626,9 @@ BIST start (TCK to core) and status (core to TCK)
   The start is a level from a TCK flop that is high while the TAP is in
   Run-Test/Idle with MBIST_START in the instruction register; the core starts a
   run on its synchronized rising edge. A toggle would flip on ``tap_trst_n`` alone
-  and start a run. Done is a level through a
+  and start a run. A start level shorter than two core cycles (``tap_trst_n`` soon
+  after the entry into Run-Test/Idle) may or may not start a run, and a run that
+  does start runs in full. Done is a level through a
   two-flop synchronizer; the 80 fail bits are held data, stable once done is set,
   and sampled on the TCK side only after done is seen. Pass is formed on the TCK
   side from the fail bits.
@@ -647,16 +651,18 @@ BIST owns the macros, so a start first stops the link. ``snap_ready`` falls, a
 result whose first beat has been offered completes, a readout in progress
 finishes into the result buffer, and any other frame in flight is abandoned
 without a result. The engines are held idle and both buffers are marked empty.
-After BIST the block returns to idle; a snapshot interrupted by the start
-continues as a malformed frame, which is dropped, and the next snapshot starts a
-clean frame.
+The run does not wait for the result buffer to drain, and a held result stays
+offered through the run. After BIST the block returns to idle; a snapshot
+interrupted by the start continues as a malformed frame, which is dropped, and
+the next snapshot starts a clean frame.
 
 Floorplan and clocking
 ======================
 
 The die is a rectangle of about 2:1 with the west hub, a horizontal spine and two
 rows of four engines (north row R0, south row MX, so every engine has its ports on
-the edge facing the spine). The link is on the west edge, the AHB and TAP ports on
+the edge facing the spine). Engine *p* stands in column *p* mod 4, and engines 0
+to 3 form the north row. The link is on the west edge, the AHB and TAP ports on
 the north edge and the scan ports on the south edge. The scan ports of each
 engine column stand under the plain space west of it (the hub for column 0, a
 channel for the others), so that the chains run up the hub and the channels and
