@@ -184,7 +184,7 @@ clean-engine:
 # Continuous integration: the model's tests, the bench and mutants at both levels, and the flow's share
 .PHONY: ci model-test bench-top bench-engine coverage-top mutants-top mutants-engine
 
-ci: model-test bench-top bench-engine coverage-top ci-mutants ci-flow
+ci: model-test bench-top bench-engine coverage-top ci-mutants ci-flow flat-timing-selftest
 
 # The two mutation runs go one after the other: each proves its survivors in a Yosys session that
 # can take most of the machine's memory.

@@ -1,6 +1,6 @@
 # Four-state check and flat timing
 
-.PHONY: xcheck flat-timing flat-reports flat-timing-placed
+.PHONY: xcheck flat-timing flat-timing-selftest flat-reports flat-timing-placed
 
 xcheck: tb/xcheck_tb.sv scripts/xcheck.sh $(call sources,$(JSON_crd_top))
 	scripts/xcheck.sh build/xcheck
@@ -18,18 +18,44 @@ export FLAT_OUT TOP_NETLIST ENGINE_NETLIST TOP_PARASITICS ENGINE_PARASITICS FLAT
 
 flat_sessions := $(foreach mode,func shift bist,$(foreach corner,slow fast,$(mode)_$(corner)))
 flat_reports := $(foreach session,$(flat_sessions),$(FLAT_OUT)/$(session).rpt)
-flat_figures := setup_wns=-?[0-9.]+ setup_tns=-?[0-9.]+ setup_violations=[0-9]+ hold_wns=-?[0-9.]+ hold_tns=-?[0-9.]+ hold_violations=[0-9]+ [(]ns[)]
-
 flat-timing:
 	@rm -f $(flat_reports)
 	@$(MAKE) --no-print-directory -j 2 -k flat-reports; \
 	status=$$?; \
-	for session in $(flat_sessions); do \
-	  line=$$(head -n 1 $(FLAT_OUT)/$$session.rpt 2>/dev/null); \
-	  pattern="^flat $${session/_/ } $(flat_figures)"; \
-	  if [[ $$line =~ $$pattern ]]; then echo "$$line"; else echo "flat-timing: no summary line in $(FLAT_OUT)/$$session.rpt"; status=1; fi; \
-	done; \
+	scripts/flat_judge.sh $(FLAT_OUT) || status=1; \
 	exit $$status
+
+# The verdict must fail a folder with a session missing, one without its summary
+# line, and one with setup or hold missed by a picosecond.
+flat_selftest := build/flat/selftest
+flat_selftest_faults := missing:func_fast:no.summary.line unparsed:shift_slow:no.summary.line \
+	setup:bist_slow:bist.slow.setup.WNS hold:func_fast:func.fast.hold.WNS
+
+flat-timing-selftest: scripts/flat_judge.sh
+	@rm -rf $(flat_selftest); mkdir -p $(flat_selftest)/met
+	@for session in $(flat_sessions); do \
+	  echo "flat $${session/_/ } setup_wns=0.004 setup_tns=0.000 setup_violations=0 hold_wns=0.003 hold_tns=0.000 hold_violations=0 (ns)" \
+	    > $(flat_selftest)/met/$$session.rpt; \
+	done
+	@scripts/flat_judge.sh $(flat_selftest)/met > $(flat_selftest)/met.log \
+	  || { cat $(flat_selftest)/met.log; echo "selftest: the verdict failed six met sessions"; exit 1; }
+	@for fault in $(flat_selftest_faults); do \
+	  IFS=: read -r kind session says <<< "$$fault"; \
+	  cp -r $(flat_selftest)/met $(flat_selftest)/$$kind; \
+	  report=$(flat_selftest)/$$kind/$$session.rpt; \
+	  case $$kind in \
+	    missing) rm $$report ;; \
+	    unparsed) sed -i 's/setup_wns=0.004/setup_wns=n\/a/' $$report ;; \
+	    setup) sed -i 's/setup_wns=0.004 setup_tns=0.000 setup_violations=0/setup_wns=-0.001 setup_tns=-0.001 setup_violations=1/' $$report ;; \
+	    hold) sed -i 's/hold_wns=0.003 hold_tns=0.000 hold_violations=0/hold_wns=-0.001 hold_tns=-0.001 hold_violations=1/' $$report ;; \
+	  esac; \
+	  if scripts/flat_judge.sh $(flat_selftest)/$$kind > $(flat_selftest)/$$kind.log; then \
+	    echo "selftest: the verdict passed a folder with $$kind ($$session)"; exit 1; \
+	  fi; \
+	  grep -q "flat-timing FAIL: .*$${says//./ }" $(flat_selftest)/$$kind.log \
+	    || { cat $(flat_selftest)/$$kind.log; echo "selftest: $$kind failed without saying '$${says//./ }'"; exit 1; }; \
+	done
+	@echo "selftest: the flat timing verdict fails each bad folder"
 
 flat-reports: $(flat_reports)
 
