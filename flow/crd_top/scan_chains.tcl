@@ -110,8 +110,16 @@ foreach inst [$block getInsts] {
   foreach pin {D CLK QN} {
     lappend nets $pin [[$inst findITerm $pin] getNet]
   }
+  # The kit has no DFFHQNx4, which timing-driven placement can leave from an SDFHx4.
+  set plain_master NULL
+  for {set size $drive} {$size >= 1 && $plain_master eq "NULL"} {incr size -1} {
+    set plain_master [$db findMaster DFFHQNx${size}_ASAP7_75t_$flavour]
+  }
+  if {$plain_master eq "NULL"} {
+    error "scan: no plain flop for [$inst getName]"
+  }
   odb::dbInst_destroy $inst
-  set plain [odb::dbInst_create $block [$db findMaster DFFHQNx${drive}_ASAP7_75t_$flavour] $name]
+  set plain [odb::dbInst_create $block $plain_master $name]
   foreach {pin net} $nets {
     [$plain findITerm $pin] connect $net
   }
