@@ -650,7 +650,11 @@ sticky fail bit. The 64-word macros ignore addresses 64 to 127. A run takes abou
 BIST owns the macros, so a start first stops the link. ``snap_ready`` falls, a
 result whose first beat has been offered completes, a readout in progress
 finishes into the result buffer, and any other frame in flight is abandoned
-without a result. The engines are held idle and both buffers are marked empty.
+without a result. The link is stopped one cycle ahead of the request, as
+``snap_ready`` is decided a cycle ahead, so every beat crosses the port either
+before the request or after the run. A snapshot whose beat 44 crossed before the
+request is well formed and counted in ``FRAMES_IN``, even when the run abandons
+it. The engines are held idle and both buffers are marked empty.
 The run does not wait for the result buffer to drain, and a held result stays
 offered through the run. After BIST the block returns to idle; a snapshot
 interrupted by the start continues as a malformed frame, which is dropped, and

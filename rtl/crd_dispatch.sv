@@ -28,6 +28,7 @@ module crd_dispatch
 
   // configuration and BIST
   input  logic [2:0]                iter_cap,
+  input  logic                      bist_starting,
   input  logic                      bist_request,
   input  logic                      bist_mode,
   output logic                      bist_quiet,
@@ -113,7 +114,7 @@ module crd_dispatch
   // So after a possible syndrome, LLR or check beat we hold one cycle, and after
   // a possible overflow beat the next one may start a new frame.
   always_comb begin
-    if (stop)
+    if (stop || bist_starting)
       ready_next = 1'b0;
     else if (snap_ready)
       ready_next = next_beat == OVERFLOW && syndrome_ok;

@@ -41,6 +41,7 @@ module crd_hub_control #(
   input  logic        event_malformed,
   input  logic        core_busy,
 
+  output logic        bist_starting,
   output logic        bist_request,
   input  logic        bist_quiet,
   output logic        bist_mode,
@@ -134,6 +135,7 @@ module crd_hub_control #(
     .bist_start        (bist_start),
     .bist_done         (bist_done),
     .bist_fail_held    (bist_fail_held),
+    .bist_starting     (bist_starting),
     .bist_request      (bist_request),
     .bist_quiet        (bist_quiet),
     .bist_mode         (bist_mode),

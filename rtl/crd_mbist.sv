@@ -14,6 +14,7 @@ module crd_mbist (
   output logic [79:0] bist_fail_held,
 
   // datapath
+  output logic        bist_starting,
   output logic        bist_request,
   input  logic        bist_quiet,
   output logic        bist_mode,
@@ -40,6 +41,7 @@ module crd_mbist (
   logic        start_sync;
   logic        start_seen_q;
   logic        start_pulse;
+  logic        start_run;
 
   state_t      state_q;
   logic [1:0]  background_q;
@@ -78,6 +80,7 @@ module crd_mbist (
   end
 
   assign start_pulse = start_sync && !start_seen_q;
+  assign start_run = state_q == IDLE && start_pulse;
 
   // March C- elements: 0 up(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1),
   // 4 down(r1,w0), 5 up(r0)
@@ -165,7 +168,7 @@ module crd_mbist (
       address_q <= descending ? ~count_q : count_q;
       background_out_q <= background_q;
       invert_q <= operation_invert;
-      if (state_q == IDLE && start_pulse) begin
+      if (start_run) begin
         request_q <= 1'b1;
         done_q <= 1'b0;
       end
@@ -179,6 +182,9 @@ module crd_mbist (
     end
   end
 
+  // The link decides snap_ready a cycle ahead, so it stops on this
+  // cycle-early copy and never offers a beat while the request is high.
+  assign bist_starting = start_run && !core_reset;
   assign bist_request = request_q;
   assign core_bist_running = request_q;
   assign bist_mode = mode_q;

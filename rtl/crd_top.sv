@@ -62,6 +62,7 @@ module crd_top
   logic        event_converged;
   logic        event_malformed;
   logic        core_busy;
+  logic        bist_starting;
   logic        bist_request;
   logic        bist_quiet;
   logic        bist_mode;
@@ -108,6 +109,7 @@ module crd_top
     .event_converged   (event_converged),
     .event_malformed   (event_malformed),
     .core_busy         (core_busy),
+    .bist_starting     (bist_starting),
     .bist_request      (bist_request),
     .bist_quiet        (bist_quiet),
     .bist_mode         (bist_mode),
@@ -213,6 +215,7 @@ module crd_top
     .ranked        (ranked),
     .ranked_pos    (ranked_pos),
     .iter_cap      (core_iter_cap),
+    .bist_starting (bist_starting),
     .bist_request  (bist_request),
     .bist_mode     (bist_mode),
     .bist_quiet    (bist_quiet),

@@ -23,6 +23,7 @@
 //   stuck and coupling faults in two macros, March order     bist
 //   core-side reads right behind ERROR responses             ahb
 //   resets at minimum length, alone and together             reset_min
+//   BIST start swept around the offer of beat 44             bist
 module crd_tb;
 
   // Sizes and codes
@@ -38,6 +39,7 @@ module crd_tb;
   localparam longint BIST_LIMIT = 50000;
   localparam int AHB_WAIT_LIMIT = 64;
   localparam realtime DRIVE_DELAY = 0.2;
+  localparam realtime TCK_PERIOD_NS = 20.0;
   localparam logic [31:0] IDCODE_VALUE = 32'h1C4D_0001;
   localparam logic [31:0] ID_VALUE = 32'h4352_4431;
 
@@ -178,6 +180,8 @@ module crd_tb;
   longint core_cycle = 0;
   bit tck_hold = 1'b0;
   realtime last_tck_fall = -1.0;
+  realtime last_tck_rise = -1.0;
+  realtime tck_stretch = 0.0;
 
   initial begin
     core_clk = 1'b0;
@@ -206,9 +210,14 @@ module crd_tb;
     tap_tck = 1'b0;
     #3.331;
     forever begin
-      #10.0;
+      #(TCK_PERIOD_NS / 2.0);
+      if (!tap_tck && tck_stretch > 0.0) begin
+        #(tck_stretch);
+        tck_stretch = 0.0;
+      end
       if (!tck_hold) begin
         if (tap_tck) last_tck_fall = $realtime;
+        else last_tck_rise = $realtime;
         tap_tck = ~tap_tck;
       end
     end
@@ -1189,6 +1198,15 @@ module crd_tb;
     if (status[0] && status[1] != (status[81:2] == 0)) report_error($sformatf("MBIST_STATUS: pass %0d with fail bits %h", status[1], status[81:2]));
   endtask
 
+  // Loads MBIST_START and parks in Pause-DR, so that the next entry into Run-Test/Idle starts a run
+  task automatic bist_arm();
+    tap_goto_idle();
+    tap_walk("1100");
+    tap_walk_data("0001", "0001");
+    tap_walk("11010");
+    expect_state(PAUSE_DR, "MBIST_START parked");
+  endtask
+
   // Polls done with two-bit scans and then reads the whole register
   task automatic bist_wait_done(input string what, input logic [79:0] expected_fail, output longint cycles);
     logic [127:0] value;
@@ -1847,11 +1865,7 @@ module crd_tb;
     ready_stall_percent = 0;
 
     // A's result stalls after beat 3, B waits for its grant and C waits with its beat 44
-    tap_goto_idle();
-    tap_walk("1100");
-    tap_walk_data("0001", "0001");
-    tap_walk("11010");
-    expect_state(PAUSE_DR, "MBIST_START parked");
+    bist_arm();
     bist_trigger = 1'b0;
     bist_started = 1'b0;
     fork
@@ -1925,6 +1939,195 @@ module crd_tb;
     #100;
     bist_read_status(status);
     if (status !== '0) report_error($sformatf("MBIST_STATUS %h after a core reset, expected zero", status));
+  endtask
+
+  // BIST start swept across the offer of beat 44
+  // In the idle setting B loads alone. In the decoding setting A decodes at the cap of four and B's beat 44
+  // waits for A's decision. The TCK edge that enters Run-Test/Idle with MBIST_START is placed at a given
+  // offset from the edge where snap_ready rises for beat 44, which a pass without BIST finds. Offsets sit
+  // half a step off the whole cycles, because a TCK edge at the instant of a core edge is ordered
+  // arbitrarily in simulation. A whole run takes about 5,300 core cycles, so each step reads the counters
+  // while its run is in progress and ends the run with the core reset that starts the next step.
+  localparam int SWEEP_FIRST = -16;
+  localparam int SWEEP_LAST = -1;
+  localparam int SWEEP_DIVISION = 4;
+  localparam int SWEEP_RESET_CYCLES = 4;
+  localparam int CORE_RESET_STAGE_CYCLES = 20;
+
+  // Cycles from the start edge to the reads. They cover the two-flop start synchronizer, a readout that
+  // finishes before the run (21 cycles) and the 4 cycles in which a register follows its port event.
+  localparam int SWEEP_STOP_MARGIN = 32;
+
+  string sweep_setting_names [2] = '{"idle", "decoding"};
+  int sweep_first = SWEEP_FIRST;
+  int sweep_last = SWEEP_LAST;
+  int sweep_division = SWEEP_DIVISION;
+  int sweep_tag_a = -1;
+  int sweep_tag_b = -1;
+  bit sweep_link_watch = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (sweep_link_watch && snap_ready !== 1'b0) report_error("snap_ready high while a BIST run holds the link");
+  end
+
+  // A core reset, which also ends a run in progress
+  task automatic sweep_reset(output longint release_cycle, output realtime release_edge);
+    sweep_link_watch = 1'b0;
+    core_reset_assert();
+    release_cycle = core_cycle + SWEEP_RESET_CYCLES;
+    while (core_cycle < release_cycle) @(posedge core_clk);
+    release_edge = $realtime;
+    #(core_high_ns / 2.0);
+    core_reset_release();
+  endtask
+
+  task automatic sweep_load(input int setting);
+    sweep_tag_a = -1;
+    if (setting == 1) sweep_tag_a = queue_frame(find_frame("converge", 16, 16, 1'b1), FRAME_GOOD, SNAP_BEATS, 1'b1);
+    sweep_tag_b = queue_frame(set_frame("converge", 5), FRAME_GOOD, SNAP_BEATS, 1'b0);
+  endtask
+
+  // With MBIST_START held in Run-Test/Idle across the reset, no run may start when the reset ends
+  task automatic sweep_check_no_restart(input string what);
+    if (model_state != RTI || model_ir != IR_MBIST_START) return;
+    while (core_side_expect() != RESP_OKAY) @(posedge ahb_hclk);
+    ahb_clear();
+    ahb_add(1'b0, ADDR_STATUS, 32'h0);
+    ahb_list[0].expect_resp = RESP_OKAY;
+    ahb_execute();
+    if (ahb_list[0].rdata[1:0] !== 2'b00) begin
+      report_error($sformatf("%s: STATUS %h after a core reset with MBIST_START held in Run-Test/Idle, expected BIST_RUNNING and MALFORMED clear",
+                             what, ahb_list[0].rdata));
+    end
+  endtask
+
+  // Cycles from the release edge to the edge where snap_ready rises for B's beat 44
+  task automatic sweep_find_offer(input int setting, output longint offer_offset);
+    longint release_cycle;
+    realtime release_edge;
+    sweep_reset(release_cycle, release_edge);
+    sweep_load(setting);
+    fork
+      sweep_check_no_restart($sformatf("BIST sweep, %s, pass without BIST", sweep_setting_names[setting]));
+      wait_tag_beat(sweep_tag_b, SNAP_BEATS - 1, 2000);
+    join
+    offer_offset = tag_last_cycle[sweep_tag_b] - 1 - release_cycle;
+  endtask
+
+  // Stretches one low phase of TCK so that a rising edge falls at edge_time, then walks from Pause-DR or
+  // Run-Test/Idle so that Run-Test/Idle is entered at that edge. From Run-Test/Idle the walk comes back
+  // through Update-DR, which starts a run while MBIST_START stays loaded. A longer TCK cycle is legal,
+  // and only the core clock sets the offsets that matter here.
+  task automatic bist_start_at(input realtime edge_time);
+    realtime next_rise;
+    string path;
+    path = (model_state == RTI) ? "10110" : "110";
+    next_rise = last_tck_rise + TCK_PERIOD_NS;
+    tck_stretch = edge_time - next_rise - TCK_PERIOD_NS * $floor((edge_time - next_rise) / TCK_PERIOD_NS);
+    tap_walk("0");
+    while (last_tck_rise + real'(path.len()) * TCK_PERIOD_NS < edge_time - 1.0) tap_walk("0");
+    tap_walk(path);
+    bist_start_time = last_tck_rise;
+    if (model_state != RTI || bist_start_time < edge_time - 0.002 || bist_start_time > edge_time + 0.002) begin
+      report_error($sformatf("Run-Test/Idle entered at %0.3f ns in %s, planned at %0.3f ns", bist_start_time, model_state.name(), edge_time));
+    end
+  endtask
+
+  task automatic sweep_step(input int setting, input longint offer_offset, input int step, output bit beat44_before);
+    longint release_cycle;
+    realtime release_edge;
+    real offset;
+    string what;
+    string side;
+    string status_expected;
+    bit mismatch;
+    /*verilator unroll_disable*/
+    offset = (real'(step) + 0.5) / real'(sweep_division);
+    what = $sformatf("BIST sweep, %s, start at %0.3f cycles", sweep_setting_names[setting], offset);
+    sweep_reset(release_cycle, release_edge);
+    sweep_load(setting);
+
+    // The TAP leaves Run-Test/Idle only after the reset stage has ended
+    fork
+      sweep_check_no_restart(what);
+      begin
+        while (core_cycle < release_cycle + CORE_RESET_STAGE_CYCLES + 4) @(posedge core_clk);
+        bist_start_at(release_edge + (real'(offer_offset) + offset) * (core_high_ns + core_low_ns));
+      end
+    join
+
+    // Link stopped, and counters and STATUS read during the run
+    wait_core(SWEEP_STOP_MARGIN);
+    sweep_link_watch = 1'b1;
+    beat44_before = tag_last_cycle[sweep_tag_b] >= 0;
+    if (beat44_before && tag_last_cycle[sweep_tag_b] != release_cycle + offer_offset + 1) begin
+      report_error($sformatf("%s: beat 44 taken %0d cycles after the release, %0d without BIST", what,
+                             tag_last_cycle[sweep_tag_b] - release_cycle, offer_offset + 1));
+    end
+    ahb_clear();
+    ahb_add(1'b0, ADDR_FRAMES_IN, 32'h0);
+    ahb_add(1'b0, ADDR_MALFORMED, 32'h0);
+    ahb_add(1'b0, ADDR_STATUS, 32'h0);
+    for (int i = 0; i < 3; i++) ahb_list[i].expect_resp = RESP_OKAY;
+    ahb_execute();
+
+    // BUSY is checked only where the specification fixes it, for B abandoned with idle engines
+    mismatch = ahb_list[0].rdata !== bench_frames_in || ahb_list[1].rdata !== bench_malformed || ahb_list[2].rdata[1:0] !== {1'b1, bench_malformed != 0};
+    status_expected = "BIST_RUNNING";
+    if (setting == 0 && beat44_before) begin
+      if (ahb_list[2].rdata[2] !== 1'b0) mismatch = 1'b1;
+      status_expected = "BIST_RUNNING and BUSY clear";
+    end
+    side = beat44_before ? "before the run" : "cut";
+    if (mismatch) begin
+      report_error($sformatf("%s, beat 44 %s: FRAMES_IN %0d MALFORMED %0d STATUS %h during the run, port %0d %0d with %s",
+                             what, side, ahb_list[0].rdata, ahb_list[1].rdata, ahb_list[2].rdata,
+                             bench_frames_in, bench_malformed, status_expected));
+    end
+  endtask
+
+  task automatic test_bist_sweep();
+    longint offer_offset [2];
+    longint release_cycle;
+    realtime release_edge;
+    bit taken_before;
+    int steps;
+    int before_count [2];
+    int cut_count [2];
+    /*verilator unroll_disable*/
+    if (!set_count.exists("converge")) return;
+    void'($value$plusargs("sweep_first=%d", sweep_first));
+    void'($value$plusargs("sweep_last=%d", sweep_last));
+    void'($value$plusargs("sweep_division=%d", sweep_division));
+    steps = sweep_last - sweep_first + 1;
+    watchdog_ns = $realtime + real'(2 * steps) * 2000.0 + 10000.0;
+    snap_gap_percent = 0;
+    ready_stall_percent = 0;
+    ready_long_permille = 0;
+    bist_arm();
+    for (int setting = 0; setting < 2; setting++) begin
+      before_count[setting] = 0;
+      cut_count[setting] = 0;
+      sweep_find_offer(setting, offer_offset[setting]);
+      for (int step = sweep_first; step <= sweep_last; step++) begin
+        sweep_step(setting, offer_offset[setting], step, taken_before);
+        if (taken_before) before_count[setting]++;
+        else cut_count[setting]++;
+      end
+    end
+
+    // The last run ends with a core reset too
+    sweep_reset(release_cycle, release_edge);
+    sweep_check_no_restart("BIST sweep, end");
+
+    $display("BIST start sweep: %0d steps a setting from %0.3f to %0.3f cycles; idle, offer %0d cycles after the release: %0d before the run, %0d cut; decoding, offer %0d: %0d before, %0d cut",
+             steps, (real'(sweep_first) + 0.5) / real'(sweep_division), (real'(sweep_last) + 0.5) / real'(sweep_division), offer_offset[0], before_count[0], cut_count[0],
+             offer_offset[1], before_count[1], cut_count[1]);
+    for (int setting = 0; setting < 2; setting++) begin
+      if (before_count[setting] == 0 || cut_count[setting] == 0) begin
+        report_error($sformatf("BIST sweep, %s: the start never landed on both sides of beat 44", sweep_setting_names[setting]));
+      end
+    end
   endtask
 
   // Core reset alone in mid-traffic, with AHB accesses during it, and in each cycle of a counter read
@@ -2294,6 +2497,7 @@ module crd_tb;
     if (test_name == "bist") begin
       watchdog_ns = 25000.0;
       test_bist();
+      test_bist_sweep();
       test_finished = 1'b1;
     end
   end
