@@ -547,11 +547,19 @@ columns lie up to 430 um east of the hub, whose segments most chains carry, and
 hop falls on the end flop's scan input instead, which has a whole period in shift.
 A segment that ends on fabric flops reaches its end flop through a lockup latch on
 ``ahb_hclk``, so a chain may change clock twice, and no fabric flop drives a
-``scan_out`` port. (An earlier stitching led such a chain out through a core_clk
-latch at the port, which left a path from the last fabric flop into the core
-clock in mission mode; sign-off's crossing check found it in top-route-9, once
-from the source of a synchronizer.) A synchronizer's first stage never ends a
+``scan_out`` port. A synchronizer's first stage never ends a
 chain or drives a crossing.
+
+The chains do not meet the requirement of placement order with a lockup latch
+wherever a chain crosses clock branches. Once an engine's tree is built, its
+chains are reordered by clock arrival in 8 ps bins (design review D7), so that
+each shift path is captured by a clock no later than its launch clock. They then
+cross leaf nets and gated branches of the engine's tree with no latch between
+them. The top's segments are ordered by placement and get a latch only where
+the clock root changes, so they cross the hub, link-port and spine-column
+branches of core_clk without one. Shift hold at these crossings rests on the
+chain order and on hold buffers. ``make scan-branches`` counts the crossings on
+each level's database and fails while any lacks a latch.
 
 Resets
 ------

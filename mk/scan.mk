@@ -1,6 +1,6 @@
 # Scan hand-off view, scan flush and TAP sequences
 
-.PHONY: scan-view scan-flush handoff-tap scan-view-broken scan-flush-broken handoff-tap-wrong
+.PHONY: scan-view scan-flush handoff-tap scan-branches scan-view-broken scan-flush-broken handoff-tap-wrong
 
 # Netlists
 # The final netlists of sign-off replace these when given on the command line.
@@ -41,6 +41,19 @@ handoff-tap: handoff/make_sequences.tcl $(SCAN_TOP_NETLIST) $(SCAN_ENGINE_NETLIS
 	done
 	LEVEL=rtl RUN_ARGS="+bist=handoff/mbist.tap +measure +setup=handoff/scan_setup.tap" scripts/scan_flush.sh
 	$(scan_netlists) RUN_ARGS="+bist=handoff/mbist.tap +measure +setup=handoff/scan_setup.tap" scripts/scan_flush.sh
+
+# Clock-tree branches crossed by the chains, on each level's database with its tree
+SCAN_BRANCH_STAGE ?= final
+
+scan-branches: scripts/scan_branches.tcl
+	@mkdir -p build/scan
+	@status=0; \
+	for level in crd_engine crd_top; do \
+	  ODB=build/$$level/$(SCAN_BRANCH_STAGE).odb OUT=build/scan/branches_$$level.txt \
+	    openroad -no_init -threads 1 -exit scripts/scan_branches.tcl > build/scan/branches_$$level.log 2>&1 || status=1; \
+	  grep '^scan_branches' build/scan/branches_$$level.log || { tail -n 5 build/scan/branches_$$level.log; status=1; }; \
+	done; \
+	exit $$status
 
 # Failing copies
 # Each of these must fail: a chain cut at one top flop, and a sequence with one expected bit flipped.
