@@ -73,6 +73,9 @@ top-route-10     global route -16.8      -0.15     -16.5     0        n/a   n/r 
 engine-eco-10    routed ECO   +0.1       0.0       +3.9      n/a      0     n/r       ``engine-eco-10.rst``
 top-eco-10       routed ECO   -31.7      -1.06     -4.1      n/a      0     n/r       ``top-eco-10.rst``
 top-eco-11       routed ECO   -23.1      -0.41     +3.0      n/a      0     n/r       ``top-eco-11.rst``
+bench-top-2      RTL bench    n/a        n/a       n/a       n/a      n/a   n/a       ``bench-top-2.rst``
+top-trial-12     clock tree   n/r        n/r       n/r       n/r      n/a   n/r       ``top-trial-12.rst``
+engine-route-12  routed ECO   +0.1       0.0       +5.8      n/a      0     n/r       ``engine-route-12.rst``
 ================ ============ ========== ========= ========= ======== ===== ========= ==========================
 
 n/r: not recorded for that run. n/a: does not apply.
@@ -80,4 +83,6 @@ For the ECO row of ``engine-route-9`` the timing is the ECO stage's own extracti
 its reroute (slow and fast corners loaded together). For ``top-route-10`` the row is the
 routing stage's estimate after repair at global route. For ``engine-eco-10``, ``top-eco-10`` and ``top-eco-11`` the
 timing is the ECO stage's own extraction after its last reroute (slow and fast corners
-loaded together); ``engine-eco-10``'s sign-off figures are in its record.
+loaded together); ``engine-eco-10``'s sign-off figures are in its record. For
+``engine-route-12`` the timing is the ECO stage's own extraction before its typical-corner
+round, and its sign-off figures are in its record.

@@ -30,32 +30,37 @@ runs, DRC, LVS, routing, crossings, clocks, electrical, power, static drop, muta
 coverage, with timing met at every mode and corner (setup +0.127 ps at the slow corner,
 hold +3.9 ps at the fast corner, extracted; the setup margin is a fraction of a
 picosecond). Its ECO stage moves the register-file clock buffers onto a VSS and VDD
-strap pair (the static drop on VSS went from 0.535% to 0.226% of the supply against
-the engine's 0.4% share; VDD 0.282%) and buffers flop clock pins that read over 57 ps
-at the typical corner (three did, at up to 60.65 ps against sign-off's 60 ps).
+strap pair and buffers flop clock pins that read over 57 ps at the typical corner.
+This release rebuilt the engine from the committed flow in an empty build folder
+(`engine-route-12`). Every stage repeated the counts of `engine-route-9` and
+`engine-eco-10`, and `signoff run` gives **SIGNOFF PASS crd_engine** again, 28 checks,
+with the same figures (setup +0.127 ps, hold +3.9 ps, power 48.0 mW, static drop 0.282%).
 
-The engine's timing views were written without its extracted wires until
-`engine-views-9`, which put its flops about 70 ps early at the slow corner, so every
-top result before `top-route-9` was balanced and timed against wrong views. The latest
-top is `top-eco-11`, the ECO of `top-route-10`'s routed top (built with the corrected
-views, chains that end on core flops, and the clock rebalanced on the extracted route)
-with the signed-off engine inside. Its ECO stage moved the `ahb_hclk` lockup latches
-beside their source flops, put the `ahb_hclk` registers on short cluster leaves (the
-slow corner had read up to 658 ps of clock slew there), and ran a second repair round in
-the same session. Its `signoff run` passed 23 checks, among them `levels`, `crossings`,
-LVS, equivalence, gate-level runs, mutants, coverage and power, with port
+The RTL of the top changed once since its last layout, for a failing test: the link now
+stops a cycle ahead of a BIST request, so a snapshot whose beat 44 crossed the port
+before the run is counted in FRAMES_IN (`bench-top-2`). The engine's RTL is unchanged.
+**The top has not been laid out with this RTL.** The latest top layout is `top-eco-11`,
+the ECO of `top-route-10`'s routed top with the signed-off engine inside, built from the
+RTL before the change. Its `signoff run` passed 23 checks, among them `levels`,
+`crossings`, LVS, equivalence, gate-level runs, mutants, coverage and power, with port
 register skew within 35.3 ps of the mean at every corner (bar 47.05 ps) and hold met
 everywhere; it is **SIGNOFF FAIL**: `drc` (1,583 M4.W.3 markers over the engine rows,
 not yet traced), `routing` (8 M4 spacing markers beside the trunk), `electrical` (the
 moved latches' data nets still run through their old repeaters, up to 735 ps of slew),
 and, on the pending list, `slack` (setup -20.1 ps on `res_ready`'s fan-out to the result
 registers), `clocks` (clock pin slew up to 79.9 ps at the typical corner on one TAP leaf
-and one spine register) and `ir` (a 'tool:' row). `top-route-9` (with `engine-eco-7`)
-passed `drc` but missed `levels`, `crossings` and port skew.
+and one spine register) and `ir` (a 'tool:' row). Its flat timing misses setup by 34.0 ps,
+which `make flat-timing` fails.
 
-**RTL freeze** was declared at an earlier release and stands. No report, review
-or failing test of this release calls for an RTL change: the open items are
-physical. The die is 561.384 um wide and 270.54 um
+The scan chains do not meet the requirement of a lockup latch wherever a chain crosses
+clock branches: the engine's chains are reordered by clock arrival after the tree, and
+the top's segments are latched only where the clock root changes. `make scan-branches`
+counts 4,102 leaf-net changes without a latch in the engine's chains and 3,490 in the
+top's segments of the current RTL's clock tree (`engine-route-12`, `top-route-12`), and
+fails.
+
+**RTL freeze** was declared at an earlier release and stands, with the one change above.
+The die is 561.384 um wide and 270.54 um
 high (0.1519 mm2), with two rows of four 120.96 x 120.96 um engines, a
 50.76 um west hub, a 26.46 um spine and 8.208 um channels. Each engine's
 standard cells fill 52.3% of its area outside the macros at the start of
@@ -64,17 +69,18 @@ the area outside the engines at global placement. Later RTL changes need a
 reason from a report, a review or a failing test.
 
 What is open is listed in `signoff/pending` with its figure and cause. Each figure
-below names the run record in `runs/` that made it.
+below names the run record in `runs/` that made it. The figures of `top-eco-11` are of
+the top built from the RTL before the BIST start change.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | frame interval at the iteration cap | 448 cycles | 428 | `bench-top-1` |
 | result latency from the last snapshot beat | 512 cycles | 464 (470 by stage count) | `bench-top-1` |
 | memory BIST from the TAP | 50,000 cycles | 5,206 mid-traffic (RTL bench); 7,162 from the hand-off sequence on the final netlists | `bench-top-1`, `top-eco-11` |
-| bench runs passing (crd_top, crd_engine) | all | 12 of 12 at both levels | `mutants-top-3` |
-| mutants caught, all / control (crd_top) | 85% / 70% | 93.3% / 100% | `mutants-top-3` |
-| mutants caught, all / control (crd_engine) | 85% / 70% | 93.3% / 90% | `mutants-engine-2` |
-| coverage of lines / branches (crd_top) | 90% / 90% | 98.9% / 98.5% | `mutants-engine-1` |
+| bench runs passing (crd_top, crd_engine) | all | 12 of 12 at both levels, the `bist` run with the BIST start sweep | `bench-top-2` |
+| mutants caught, all / control (crd_top) | 85% / 70% | 93.3% / 100% | `bench-top-2` |
+| mutants caught, all / control (crd_engine) | 85% / 70% | 93.3% / 90% | `bench-top-2` |
+| coverage of lines / branches (crd_top) | 90% / 90% | 99.2% / 98.9% | `bench-top-2` |
 | four-state check, control outputs after reset | none unknown | none unknown | `xcheck-1` |
 | engine cells | about 22,000 (limit 44,000 x 1.5) | 35,800 logic cells before the tree; 3,904 and 776 hold buffers after the tree and the global route | `engine-place-1`, `engine-route-4` |
 | top cells, own logic | about 15,000 (limit 30,000 x 1.5) | 22,939 after synthesis | `top-route-1` |
@@ -85,11 +91,12 @@ below names the run record in `runs/` that made it.
 | engine utilization outside the macros | 54% at start | 52.3% at the floorplan | `power-estimate-1` |
 | power at the workload, estimate at placement | (for the grid) | 463 mW at TT, 3.2 W/mm2 | `power-estimate-1` |
 | static IR, top share / engine share | 2.0% / 0.4% | register files at 2 mW: top 1.22% VDD and 0.66% VSS over the engines with their current spread (own check, on the top of `top-eco-8`; sign-off's check joins each engine at one node and read 5.85% with the engines at 85.1 mW); engine 0.873% VDD, 0.901% VSS on `engine-eco-7`, 0.282% VDD, 0.535% VSS on `engine-route-9` with the new grid, and 0.282% VDD, 0.226% VSS (sign-off's ir, passed) on `engine-eco-10` | `engine-ir-9`, `engine-route-9`, `engine-eco-10` |
+| lockup latch wherever a chain crosses clock branches | none missing | 4,102 leaf-net changes without a latch in the engine's chains, 3,490 in the top's segments (clock stage of the current RTL) | `engine-route-12`, `top-route-12` |
 | top port register skew | 30 ps from the mean (sign-off's bar 47 ps) | core_clk 30.1 ps at the slow corner, 35.3 ps at the fast corner, 0 of 650 over (sign-off) | `top-eco-11` |
 | engine timing, sign-off, extracted | 0 | setup +0.127 ps, hold +3.9 ps, every mode and corner; SIGNOFF PASS | `engine-eco-10` |
 | top routing | no overflow, no violations | 0 overflowed edges at global route; 0 violations after the ECO's two reroutes; sign-off's router check finds 8 M4 spacing markers beside the trunk; LVS passes, DRC fails (1,583 M4.W.3 markers) | `top-eco-11` |
 | top timing, sign-off, extracted | 0 | setup -20.1 ps on 40 endpoints of `res_ready`'s fan-out (func and bist, slow), hold +2.5 ps, every mode and corner | `top-eco-11` |
-| top flat timing, routed both levels | -47 ps | setup -34.0 ps on 102 endpoints of `res_ready`'s fan-out (func and bist, slow; against the flat mean, which the engines' flops pull later), met between registers; hold met in every mode and corner (worst +3 ps); shift met | `top-eco-11` |
+| top flat timing, routed both levels | 0 ps | setup -34.0 ps on 102 endpoints of `res_ready`'s fan-out (func and bist, slow; against the flat mean, which the engines' flops pull later), met between registers; hold met in every mode and corner (worst +3 ps); shift met | `top-eco-11` |
 
 Open items are listed in `signoff/pending` with their figures and causes, and
 the run records in `runs/` say what was run and what was not.
@@ -123,7 +130,8 @@ technology are read where they lie).
 The test command is `make -j4 ci` (called by `.ci/run`). It runs the model's
 tests, `signoff run --only lock,design,bench`, coverage and the mutation check at
 both levels, the engine flow through placement with its checks, the floorplan
-check with its self-test, and `signoff run --early` at both levels.
+check and the flat timing verdict with their self-tests, and `signoff run --early`
+at both levels.
 
 | command | does |
 |---|---|
@@ -135,7 +143,9 @@ check with its self-test, and `signoff run --early` at both levels.
 | `make -j4 ci` | the CI set above |
 | `make signoff` | both levels to GDS, `signoff run` at each, then the own checks (hours) |
 | `make xcheck` | four-state Icarus simulation of crd_top after reset |
-| `make flat-timing` | flat timing of both routed levels, every mode at the slow and fast corners |
+| `make flat-timing` | flat timing of both routed levels, every mode at the slow and fast corners; fails on any setup or hold miss |
+| `make flat-timing-selftest` | the flat timing verdict against a met folder and four bad ones |
+| `make scan-branches` | clock-tree branches crossed by each chain at both levels; fails on a crossing without a lockup latch |
 | `make scan-view scan-flush handoff-tap` | scan hand-off view, flush of every chain on the netlist, TAP sequences |
 | `make power-estimate check-targets` | power at placement, and the targets that sign-off does not measure |
 | `make port-clock-top` | clock arrival and skew at the top's link port registers |
