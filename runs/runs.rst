@@ -76,6 +76,7 @@ top-eco-11       routed ECO   -23.1      -0.41     +3.0      n/a      0     n/r 
 bench-top-2      RTL bench    n/a        n/a       n/a       n/a      n/a   n/a       ``bench-top-2.rst``
 top-trial-12     clock tree   n/r        n/r       n/r       n/r      n/a   n/r       ``top-trial-12.rst``
 engine-route-12  routed ECO   +0.1       0.0       +5.8      n/a      0     n/r       ``engine-route-12.rst``
+top-route-12     global route 0          n/r       -120.3    n/r      n/a   n/r       ``top-route-12.rst``
 ================ ============ ========== ========= ========= ======== ===== ========= ==========================
 
 n/r: not recorded for that run. n/a: does not apply.
@@ -85,4 +86,6 @@ routing stage's estimate after repair at global route. For ``engine-eco-10``, ``
 timing is the ECO stage's own extraction after its last reroute (slow and fast corners
 loaded together); ``engine-eco-10``'s sign-off figures are in its record. For
 ``engine-route-12`` the timing is the ECO stage's own extraction before its typical-corner
-round, and its sign-off figures are in its record.
+round, and its sign-off figures are in its record. For ``top-route-12`` setup is the
+flow's estimate after setup repair at global route and hold the worst before the hold pass
+on placement parasitics, after which the stage stopped on GRT-0116.

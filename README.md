@@ -39,7 +39,9 @@ with the same figures (setup +0.127 ps, hold +3.9 ps, power 48.0 mW, static drop
 The RTL of the top changed once since its last layout, for a failing test: the link now
 stops a cycle ahead of a BIST request, so a snapshot whose beat 44 crossed the port
 before the run is counted in FRAMES_IN (`bench-top-2`). The engine's RTL is unchanged.
-**The top has not been laid out with this RTL.** The latest top layout is `top-eco-11`,
+**The top has not been laid out with this RTL.** Its first build from synthesis
+(`top-route-12`, on the rebuilt engine's views) stopped in the global route stage, where
+the incremental route after 3,853 hold buffers ended on GRT-0116. The latest top layout is `top-eco-11`,
 the ECO of `top-route-10`'s routed top with the signed-off engine inside, built from the
 RTL before the change. Its `signoff run` passed 23 checks, among them `levels`,
 `crossings`, LVS, equivalence, gate-level runs, mutants, coverage and power, with port
