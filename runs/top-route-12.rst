@@ -36,7 +36,17 @@ which its incremental global route stopped the stage::
 
 ``top-route-7``'s first pass of the same kind had found 3,554 endpoints at worst
 -51.3 ps, and ``top-route-10`` was built from an earlier global placement, so this is
-the first build of the top from synthesis with the current flow. The cause of the
-larger hold misses and of the congested cells was not traced: the incremental route
-writes no congestion report, and the stage was not run again. No routed top of the
+the first build of the top from synthesis with the current flow. A first look at the
+balanced database on placement parasitics (slow corner) shows where the hold misses
+come from: the worst are ``ahb_hclk`` inputs into AHB registers and scan inputs of the
+BIST fail flags, whose clocks arrive up to 150 ps after the mean that the input delays
+count from::
+
+    516.1  516.1   clock network delay (propagated)         ahb_haddr[3] launch
+    666.5  666.5   clock network delay (propagated)         write_scratch_q/CLK capture
+                     -138.4   slack (VIOLATED)
+
+The clock stage leaves these registers on long leaves, which only the ECO stage splits
+(``flow/crd_top/clock_leaves.tcl``). Where the incremental route congests was not found,
+since it writes no congestion report, and the stage was not run again. No routed top of the
 current RTL exists, and its sign-off was not run.
