@@ -254,13 +254,10 @@ clock_tree_synthesis -clk_nets [join [lsort -unique $tree_nets]] -root_buf BUFx1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# TAP leaves
-# The builder ends tap_tck's H-tree at sub-regions of up to 15 sinks without leaf clusters,
-# so each BUFx8 of its last level drove 11 to 20 of the TAP data register's bits, which lie
-# along 185 um of the spine; 105 of its clock pins read over 60 ps of slew at the slow corner
-# (runs/top-clock-2.rst). Each such net is split along x into groups of at most six
-# registers, each behind a BUFx4 at its group's centre; the negative-edge branch's inverter
-# stays on the net.
+# Leaves split along x
+# Each net whose name matches the pattern is split into runs of registers along x without a gap
+# wider than gap um, and each run into groups of at most limit registers, each behind a BUFx4
+# at its group's centre; buffers and inverters stay on the net.
 proc split_leaves {pattern prefix limit gap} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -334,7 +331,101 @@ proc split_leaves {pattern prefix limit gap} {
   sta::network_changed_non_sdc
   sta::find_timing
 }
-split_leaves clknet_*tap_tck tap_leaf 6 1e6
+source flow/crd_top/clock_leaves.tcl
+
+# Whether an instance's outputs drive any input: the builder's dummy loads (clkload*) drive none
+proc drives_loads {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          return 1
+        }
+      }
+      if {[llength [[$iterm getNet] getBTerms]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Registers of the given nets go onto leaves of at most limit registers within a span (width
+# plus height) of span um, each behind a BUFx4 at its cluster's centre (pin_clusters in
+# flow/crd_top/clock_leaves.tcl); buffers, inverters and clock gates stay on the net. A net is
+# split where its registers make more than one cluster or share the net with a buffer or
+# inverter of the tree's next level; with mixed_only, only in the second case. Clock gates on
+# a leaf sit at the level of its registers, as the balance stage expects.
+proc cluster_leaves {nets prefix limit span mixed_only} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  set added 0
+  set split 0
+  foreach net $nets {
+    set entries {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend entries [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $iterm]
+      } elseif {[regexp {^(BUF|INV)} [$master getName]] && [drives_loads [$iterm getInst]]} {
+        incr others
+      }
+    }
+    if {![llength $entries] || ($mixed_only && !$others)} {
+      continue
+    }
+    set clusters [pin_clusters $entries $limit $span]
+    if {[llength $clusters] <= 1 && !$others} {
+      continue
+    }
+    incr split
+    foreach cluster $clusters {
+      set iterms [lmap entry $cluster {lindex $entry 2}]
+      lassign [centre $iterms] x y
+      set name ${prefix}_[incr index]
+      while {[$block findInst ${name}_buffer] ne "NULL"} {
+        set name ${prefix}_[incr index]
+      }
+      set buffer [add_buffer ${name}_buffer BUFx4_ASAP7_75t_L $x $y]
+      [$buffer findITerm A] connect $net
+      set leaf [add_net ${name}_net]
+      [$buffer findITerm Y] connect $leaf
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      incr added
+    }
+  }
+  puts "clock: $split nets split, $added $prefix buffers"
+  sta::network_changed_non_sdc
+  sta::find_timing
+}
+
+# TAP leaves
+# The builder ends tap_tck's H-tree at sub-regions of up to 15 sinks without leaf clusters, so
+# each BUFx8 of its last level drove 11 to 20 of the TAP registers, which lie along 185 um of
+# the spine; 105 of their clock pins read over 60 ps of slew at the slow corner
+# (runs/top-clock-2.rst). A split into groups of six along x alone left one leaf
+# (tap_leaf_9_net) over TAP registers in both directions, whose clock pins read up to 79.9 ps
+# at the typical corner against 60 (runs/top-eco-11.rst). The registers now go onto clusters
+# of at most six within 20 um in both directions.
+set tap_nets {}
+foreach net [$block getNets] {
+  if {[string match clknet_*tap_tck [$net getName]]} {
+    lappend tap_nets $net
+  }
+}
+cluster_leaves $tap_nets tap_leaf 6 20 0
 
 # BIST fail flag leaves
 # The fail flags' gated clock gets the same H-tree without leaf clusters, and its leaves
@@ -342,6 +433,28 @@ split_leaves clknet_*tap_tck tap_leaf 6 1e6
 # 236 to 239 um, and 51 of these clock pins read up to 84.3 ps of slew at the typical
 # corner against 60. Its leaves are split where the flags are more than 15 um apart.
 split_leaves *u_mbist.capture_clock fail_leaf 6 15
+
+# Registers on inner nets
+# The builder also hangs some registers on nets that drive the tree's next level, one level
+# ahead of their neighbours and on a longer net: u_spine.col_ld_data[913], on an inner net of
+# spine 1's tree, read 63.6 ps of clock slew at the typical corner against 60 in
+# runs/top-eco-11.rst. Such registers get leaves of their own.
+cluster_leaves [clock_tree_nets [[$block findBTerm core_clk] getNet]] inner_leaf 12 20 1
+
+# AHB leaves
+# ahb_hclk's tree (106 sinks) gets the same H-tree, whose leaf buffers stood near the middle
+# of a sink region that its two lockup latches at chain ends, placed beside the core flops
+# that they feed, stretch far east of the AHB slave's registers. Its leaf nets then ran up
+# to 120 um north and 350 um east of their buffers. In top-route-12, where only the ECO split
+# them, the slow corner's hold on placement parasitics read -138.4 ps at
+# u_ahb_slave.write_scratch_q, whose clock came 150 ps after the mean arrival that the AHB
+# input delays count from. Here, as the ECO did before (flow/crd_top/clock_leaves.tcl),
+# each such latch moves beside the flop that feeds it, and the registers go onto leaves of
+# at most 12 within a span of 20 um.
+set moved [llength [move_lockup_latches ahb_hclk]]
+set split [split_clock_leaves ahb_hclk ahb_leaf 12 20]
+puts "clock: $moved ahb_hclk lockup latches moved, $split ahb_leaf buffers"
+sta::find_timing
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,4 +1,4 @@
-# Routed top: compact leaves for a small clock tree, as an ECO
+# Top: compact leaves for a small clock tree, in the clock stage and again in the ECO
 # top-route-10's clock stage gave ahb_hclk's H-tree (106 sinks) eight leaf buffers near the
 # middle of its sink region, which the two ahb_hclk scan lockup latches at the ends of chains
 # 23 and 61 (x = 302 and 442 um) had stretched east, while the AHB slave's registers sit at
@@ -109,7 +109,12 @@ proc split_clock_leaves {root prefix limit span} {
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set added 0
+  set index 0
   foreach net [clock_tree_nets [[$block findBTerm $root] getNet]] {
+    # A leaf that this procedure made already, in the clock stage, stays as it is
+    if {[string match ${prefix}_*_net [$net getName]]} {
+      continue
+    }
     set entries {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
@@ -131,7 +136,11 @@ proc split_clock_leaves {root prefix limit span} {
       }
       set x [expr {$sum_x / [llength $cluster]}]
       set y [expr {$sum_y / [llength $cluster]}]
-      set name ${prefix}_[incr added]
+      incr added
+      set name ${prefix}_[incr index]
+      while {[$block findInst ${name}_buffer] ne "NULL"} {
+        set name ${prefix}_[incr index]
+      }
       set buffer [odb::dbInst_create $block $master ${name}_buffer]
       $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       $buffer setPlacementStatus PLACED

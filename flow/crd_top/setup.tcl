@@ -64,6 +64,10 @@ set route_placement_hold_margin 15
 # from -86 to -238 ps (runs/top-route-7.rst). Hold misses that remain are reported.
 set route_hold_keep_setup 1
 
+# Every net is routed again once repair is done (flow/lib/route.tcl): the incremental route
+# after about 3,900 hold buffers congested where the first full route had not.
+set route_full_after_repair 1
+
 # Clock trunk nets, which the clock stage creates and gives a wide rule. The routing stages
 # stop where one of them runs on M2 or M3 for more than a few microns.
 set trunk_nets {clock_trunk_root clock_trunk_0 clock_trunk_1 clock_trunk_2}

@@ -42,6 +42,24 @@ proc repair_hold {margin {setup_violations allow}} {
   }
 }
 
+# A level may route every net again after each repair pass, where the incremental route after
+# thousands of hold buffers ends with congestion: at the top, the route after the hold pass
+# on placement parasitics stopped on GRT-0116 in top-route-12, after the first full route had
+# ended without overflow, and allowed to go on, the next hold pass on the congested routes
+# had not ended after 24 minutes on 492 endpoints. The incremental route then ends despite
+# congestion, and the full route after it stops the stage on any overflow that remains.
+set full_route_after_repair [expr {[info exists route_full_after_repair] && $route_full_after_repair}]
+proc end_repair_route {name} {
+  global build full_route_after_repair
+  if {$full_route_after_repair} {
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/congestion_$name.rpt
+    puts "route: all nets routed again after $name"
+    global_route -congestion_report_file $build/congestion_${name}_full.rpt -verbose
+  } else {
+    global_route -end_incremental -congestion_report_file $build/congestion_$name.rpt
+  }
+}
+
 set repair_hold_here [expr {![info exists hold_repair_stages] || "global_route" in $hold_repair_stages}]
 if {$repair_hold_here && [info exists route_placement_hold_margin]} {
   # Hold repair on placement parasitics first, where a level asks for it. With the global
@@ -61,7 +79,7 @@ if {$repair_hold_here && [info exists route_placement_hold_margin]} {
   move_off_blocks
   detailed_placement
   global_connect
-  global_route -end_incremental -congestion_report_file $build/congestion_hold.rpt
+  end_repair_route hold
   estimate_parasitics -global_routing
   puts "route: after hold repair on placement parasitics, with the global routes"
   report_worst_slack -max
@@ -77,7 +95,7 @@ global_route -start_incremental
 move_off_blocks
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
+end_repair_route repair
 check_trunk_layers
 
 estimate_parasitics -global_routing

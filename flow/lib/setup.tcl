@@ -110,23 +110,33 @@ proc write_stage {stage} {
   write_db $build/$stage.odb
 }
 
-# Cells that repair puts over a hardened block go to the block's nearest edge, where the
-# legalizer finds them a site. In top-route-8 repair_design put a wire repeater 25 um inside
-# an engine, beyond the legalizer's reach (DPL-0036).
+# Cells that repair leaves on top of a hardened block, or outside the core, go to the nearest
+# place 2 um beyond the block's edge that lies in the core and clear of every block and hard
+# blockage, where the legalizer finds them a site. In top-route-8 repair_design put a wire
+# repeater 25 um inside an engine, beyond the legalizer's reach (DPL-0036). In a later trial
+# two BUFx16f wire repeaters stood on the core's north edge above an engine of the north row,
+# outside the rows: the nearest rows there lie in the hub 100 um west or in the spine 120 um
+# south, since the channels between engines are blocked, and legalization failed (DPL-0036).
 proc move_off_blocks {} {
   global hardened_blocks
   if {![info exists hardened_blocks]} {
     return
   }
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set gap [expr {round(2.0 * $dbu)}]
+  set gap [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
   set boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $hardened_blocks} {
       set box [$inst getBBox]
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set keepouts $boxes
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
   set moved 0
@@ -137,32 +147,60 @@ proc move_off_blocks {} {
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
+    # Into the core first
+    set inside_x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set inside_y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+    set outside [expr {$inside_x != $x || $inside_y != $y}]
+    set x $inside_x
+    set y $inside_y
+    set over {}
     foreach box $boxes {
       lassign $box x0 y0 x1 y1
-      if {$x + $width <= $x0 || $x >= $x1 || $y + $height <= $y0 || $y >= $y1} {
-        continue
+      if {!($x + $width <= $x0 || $x >= $x1 || $y + $height <= $y0 || $y >= $y1)} {
+        set over $box
+        break
       }
-      set best {}
-      foreach place [list [list [expr {$x0 - $gap - $width}] $y] [list [expr {$x1 + $gap}] $y] \
-        [list $x [expr {$y0 - $gap - $height}]] [list $x [expr {$y1 + $gap}]]] {
-        lassign $place new_x new_y
-        if {$new_x < [$core xMin] || $new_x + $width > [$core xMax] || \
-          $new_y < [$core yMin] || $new_y + $height > [$core yMax]} {
-          continue
-        }
-        set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
-        if {![llength $best] || $distance < [lindex $best 0]} {
-          set best [list $distance $new_x $new_y]
-        }
-      }
-      if {[llength $best]} {
-        $inst setLocation [lindex $best 1] [lindex $best 2]
+    }
+    if {![llength $over]} {
+      if {$outside} {
+        $inst setLocation $x $y
         incr moved
       }
-      break
+      continue
+    }
+    lassign $over x0 y0 x1 y1
+    set best {}
+    foreach place [list [list [expr {$x0 - $gap - $width}] $y] [list [expr {$x1 + $gap}] $y] \
+      [list $x [expr {$y0 - $gap - $height}]] [list $x [expr {$y1 + $gap}]]] {
+      lassign $place new_x new_y
+      if {$new_x < [$core xMin] || $new_x + $width > [$core xMax] || \
+        $new_y < [$core yMin] || $new_y + $height > [$core yMax]} {
+        continue
+      }
+      set clear 1
+      foreach keepout $keepouts {
+        lassign $keepout k0 l0 k1 l1
+        if {!($new_x + $width <= $k0 || $new_x >= $k1 || $new_y + $height <= $l0 || $new_y >= $l1)} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} {
+        continue
+      }
+      set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance $new_x $new_y]
+      }
+    }
+    if {[llength $best]} {
+      $inst setLocation [lindex $best 1] [lindex $best 2]
+      incr moved
+    } else {
+      puts "flow: no place found off the hardened blocks for [$inst getName]"
     }
   }
-  puts "flow: $moved cells moved off the hardened blocks"
+  puts "flow: $moved cells moved off the hardened blocks or into the core"
 }
 
 # Guides of the clock trunk, by layer, from the last global route. A level that names its trunk
