@@ -231,7 +231,7 @@ signoff-top: build/crd_top/final.gds engine-views
 	signoff run signoff/crd_top.toml --out build/signoff-top
 
 own-checks:
-	$(MAKE) --no-print-directory -k xcheck flat-timing scan-view scan-flush handoff-tap scan-branches check-targets port-clock-top \
+	$(MAKE) --no-print-directory -k xcheck flat-timing scan-view scan-flush handoff-tap scan-branches check-targets port-clock-top engine-in-top \
 	  SCAN_TOP_NETLIST=build/signoff-top/layout/final.v SCAN_ENGINE_NETLIST=build/signoff-engine/layout/final.v \
 	  CLOCK_STAGE=final TARGETS_STAGE=final
 
