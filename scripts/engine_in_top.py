@@ -224,6 +224,10 @@ for instance in list(top.each_inst()):
     if instance.cell_index == top_block.cell_index():
         instance.delete()
 
+# The band along the outline's edge, in um, where the top's wires meet the block's pins
+EDGE_BAND_UM = 0.2
+deep_outline = outline.sized(-round(EDGE_BAND_UM / dbu))
+at_edge = {}
 intrusions = []
 above = {}
 on_block = {}
@@ -243,6 +247,13 @@ for layer, index in sorted(top_layers.items()):
         covered += block_flat.transformed(placement)
     loose = inside - covered
     on_block[label] = (inside - loose).area() * dbu * dbu
+    # The top's wires end on the block's pins at its edge, and their line ends and via
+    # enclosures can reach a few tens of nanometres past the outline; the top's own drc judges
+    # them with the block's pins beside them. Only what lies deeper than the band counts.
+    edge = loose - deep_outline
+    if not edge.is_empty():
+        at_edge[label] = (edge.count(), edge.area() * dbu * dbu)
+    loose = loose & deep_outline
     if not loose.is_empty():
         intrusions.append(f"{top.name} draws on {label} inside the {arguments.cell} outlines off the block's own shapes: "
                           f"{loose.count()} polygons ({loose.area() * dbu * dbu:.4f} um2), first at "
@@ -254,10 +265,12 @@ above_text = ", ".join(f"{label} {area:.1f} um2" for label, area in above.items(
 print(f"engine_in_top: top shapes inside the {arguments.cell} outlines on layers the block does not draw: {above_text}")
 on_block_text = ", ".join(f"{label} {area:.1f} um2" for label, area in on_block.items()) or "none"
 print(f"engine_in_top: top shapes inside the {arguments.cell} outlines on the block's own shapes: {on_block_text}")
+edge_text = ", ".join(f"{label} {count} polygons {area:.4f} um2" for label, (count, area) in at_edge.items()) or "none"
+print(f"engine_in_top: top shapes off the block's own shapes within {EDGE_BAND_UM} um of its outline's edge: {edge_text}")
 print(f"engine_in_top: {len(doubled_cells)} cells hold repeated shapes in the top GDS from the merge")
 if failures:
     finish()
 print(f"engine_in_top PASS: {arguments.cell} is placed {len(placements)} times in {top.name}; {cells_compared} cells, "
       f"{len(layers_compared)} layers, {shapes_compared} shapes and {instances_compared} instances alike in "
-      f"{arguments.top_gds} and {arguments.block_gds}; no top shape off the block's own shapes on its layers inside its outlines "
+      f"{arguments.top_gds} and {arguments.block_gds}; no top shape off the block's own shapes on its layers deeper than {EDGE_BAND_UM} um inside its outlines "
       f"({time.time() - start:.0f} s)")

@@ -72,7 +72,12 @@ proc branch_of {iterm} {
   }
 }
 
-# Scan loads of a net through plain buffers
+# Buffers and hold delay cells that a scan path runs through (both drive Y from A)
+proc is_repeater_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# Scan loads of a net through buffers and hold delay cells
 proc scan_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -81,7 +86,7 @@ proc scan_loads {net} {
     }
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    if {[is_repeater_buffer $inst]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend loads {*}[scan_loads $output]
@@ -105,7 +110,7 @@ proc reaches_scan_out {net} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [is_repeater_buffer $inst]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL" && [reaches_scan_out $output]} {
         return 1
