@@ -77,6 +77,7 @@ bench-top-2      RTL bench    n/a        n/a       n/a       n/a      n/a   n/a 
 top-trial-12     clock tree   n/r        n/r       n/r       n/r      n/a   n/r       ``top-trial-12.rst``
 engine-route-12  routed ECO   +0.1       0.0       +5.8      n/a      0     n/r       ``engine-route-12.rst``
 top-route-12     global route 0          n/r       -120.3    n/r      n/a   n/r       ``top-route-12.rst``
+top-route-13     routed ECO   -4.0       -0.01     -17.2     0        0     n/r       ``top-route-13.rst``
 ================ ============ ========== ========= ========= ======== ===== ========= ==========================
 
 n/r: not recorded for that run. n/a: does not apply.
@@ -88,4 +89,7 @@ loaded together); ``engine-eco-10``'s sign-off figures are in its record. For
 ``engine-route-12`` the timing is the ECO stage's own extraction before its typical-corner
 round, and its sign-off figures are in its record. For ``top-route-12`` setup is the
 flow's estimate after setup repair at global route and hold the worst before the hold pass
-on placement parasitics, after which the stage stopped on GRT-0116.
+on placement parasitics, after which the stage stopped on GRT-0116. For ``top-route-13`` the
+timing is its sign-off run's (extracted, slow corner), the overflow that of the stage's last
+global route, and the DRC count the router's after the ECO; sign-off's ``drc`` is open on a
+'tool:' row.

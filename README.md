@@ -10,10 +10,10 @@ decisions return to the frame merger. It runs at 1.0625 GHz in ASAP7, with 80
 register-file macros, an AHB-Lite port for configuration and counters, and a
 TAP for memory BIST and scan setup.
 
-![crd_top routed: west hub, spine and two rows of four engines](doc/images/crd_top_eco11.png)
+![crd_top routed: west hub, spine and two rows of four engines](doc/images/crd_top_route13.png)
 
 The picture is the routed top with its fillers and the eight engine abstracts (run
-`top-eco-11` in `runs/`), drawn by `scripts/layout_picture.py` from its DEF: the
+`top-route-13` in `runs/`), drawn by `scripts/layout_picture.py` from its DEF: the
 50.76 um hub on the west, the spine and two rows of four engines.
 
 ## Status
@@ -36,30 +36,29 @@ This release rebuilt the engine from the committed flow in an empty build folder
 `engine-eco-10`, and `signoff run` gives **SIGNOFF PASS crd_engine** again, 28 checks,
 with the same figures (setup +0.127 ps, hold +3.9 ps, power 48.0 mW, static drop 0.282%).
 
-The RTL of the top changed once since its last layout, for a failing test: the link now
-stops a cycle ahead of a BIST request, so a snapshot whose beat 44 crossed the port
-before the run is counted in FRAMES_IN (`bench-top-2`). The engine's RTL is unchanged.
-**The top has not been laid out with this RTL.** Its first build from synthesis
-(`top-route-12`, on the rebuilt engine's views) stopped in the global route stage, where
-the incremental route after 3,853 hold buffers ended on GRT-0116. The latest top layout is `top-eco-11`,
-the ECO of `top-route-10`'s routed top with the signed-off engine inside, built from the
-RTL before the change. Its `signoff run` passed 23 checks, among them `levels`,
-`crossings`, LVS, equivalence, gate-level runs, mutants, coverage and power, with port
-register skew within 35.3 ps of the mean at every corner (bar 47.05 ps) and hold met
-everywhere; it is **SIGNOFF FAIL**: `drc` (1,583 M4.W.3 markers over the engine rows,
-not yet traced), `routing` (8 M4 spacing markers beside the trunk), `electrical` (the
-moved latches' data nets still run through their old repeaters, up to 735 ps of slew),
-and, on the pending list, `slack` (setup -20.1 ps on `res_ready`'s fan-out to the result
-registers), `clocks` (clock pin slew up to 79.9 ps at the typical corner on one TAP leaf
-and one spine register) and `ir` (a 'tool:' row). Its flat timing misses setup by 34.0 ps,
-which `make flat-timing` fails.
+The top of the current RTL, whose link stops a cycle ahead of a BIST request
+(`bench-top-2`), is laid out in `top-route-13`: built from its placement with the
+engine of `engine-eco-10` inside, routed with 0 violations, through its ECO stage and
+GDS. Its `signoff run` passed 23 checks, among them `levels`, `crossings`, LVS,
+equivalence, gate-level runs, mutants, coverage, power (399.4 mW), `clocks` (clock pin
+slew and port register skew, now met) and `placement`. It is **SIGNOFF FAIL**: `clocks`
+fails only because its pending row was no longer needed and has been removed, and open
+on the pending list are `slack` (setup -4.0 ps on 5 link input registers, hold -17.2 ps
+on 119 endpoints of the link's inputs and of `res_ready`'s fan-out), `electrical` (two
+`ahb_hclk` cluster buffers' input slew up to 331.7 ps against 320 ps), `routing` (13 M4
+spacing markers beside the clock trunk), and two 'tool:' rows: `ir` (each engine's
+current joined at one node) and `drc` (1,583 M4.W.3 markers on the engine's via arrays
+over its register files, which the top's drc does not draw as pins when they sit inside
+a block). `make engine-in-top` stands in for the second: the engine inside the top's GDS
+is the signed-off engine GDS cell for cell, and passes. The project's flat timing misses
+hold by 16 ps (19 ps in shift) and setup by 2 ps, on the same ports, and `make
+flat-timing` fails.
 
 The scan chains do not meet the requirement of a lockup latch wherever a chain crosses
 clock branches: the engine's chains are reordered by clock arrival after the tree, and
 the top's segments are latched only where the clock root changes. `make scan-branches`
 counts 4,102 leaf-net changes without a latch in the engine's chains and 3,490 in the
-top's segments of the current RTL's clock tree (`engine-route-12`, `top-route-12`), and
-fails.
+top's segments of the routed top (`engine-route-12`, `top-route-13`), and fails.
 
 **RTL freeze** was declared at an earlier release and stands, with the one change above.
 The die is 561.384 um wide and 270.54 um
@@ -71,8 +70,8 @@ the area outside the engines at global placement. Later RTL changes need a
 reason from a report, a review or a failing test.
 
 What is open is listed in `signoff/pending` with its figure and cause. Each figure
-below names the run record in `runs/` that made it. The figures of `top-eco-11` are of
-the top built from the RTL before the BIST start change.
+below names the run record in `runs/` that made it. The figures of `top-eco-11` and
+earlier top runs are of the RTL before the BIST start change.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -93,12 +92,12 @@ the top built from the RTL before the BIST start change.
 | engine utilization outside the macros | 54% at start | 52.3% at the floorplan | `power-estimate-1` |
 | power at the workload, estimate at placement | (for the grid) | 463 mW at TT, 3.2 W/mm2 | `power-estimate-1` |
 | static IR, top share / engine share | 2.0% / 0.4% | register files at 2 mW: top 1.22% VDD and 0.66% VSS over the engines with their current spread (own check, on the top of `top-eco-8`; sign-off's check joins each engine at one node and read 5.85% with the engines at 85.1 mW); engine 0.873% VDD, 0.901% VSS on `engine-eco-7`, 0.282% VDD, 0.535% VSS on `engine-route-9` with the new grid, and 0.282% VDD, 0.226% VSS (sign-off's ir, passed) on `engine-eco-10` | `engine-ir-9`, `engine-route-9`, `engine-eco-10` |
-| lockup latch wherever a chain crosses clock branches | none missing | 4,102 leaf-net changes without a latch in the engine's chains, 3,490 in the top's segments (clock stage of the current RTL) | `engine-route-12`, `top-route-12` |
-| top port register skew | 30 ps from the mean (sign-off's bar 47 ps) | core_clk 30.1 ps at the slow corner, 35.3 ps at the fast corner, 0 of 650 over (sign-off) | `top-eco-11` |
+| lockup latch wherever a chain crosses clock branches | none missing | 4,102 leaf-net changes without a latch in the engine's chains, 3,496 in the top's segments (routed top) | `engine-route-12`, `top-route-13` |
+| top port register skew | 30 ps from the mean (sign-off's bar 47 ps) | core_clk 37.6 ps at the slow corner, 33.0 ps at the fast corner, 0 of 648 over (sign-off); the project's `port-clock-top` reads link register skew 28.1 ps against its 20 ps and spine columns up to 63.4 ps from their engines against 30 ps | `top-route-13` |
 | engine timing, sign-off, extracted | 0 | setup +0.127 ps, hold +3.9 ps, every mode and corner; SIGNOFF PASS | `engine-eco-10` |
-| top routing | no overflow, no violations | 0 overflowed edges at global route; 0 violations after the ECO's two reroutes; sign-off's router check finds 8 M4 spacing markers beside the trunk; LVS passes, DRC fails (1,583 M4.W.3 markers) | `top-eco-11` |
-| top timing, sign-off, extracted | 0 | setup -20.1 ps on 40 endpoints of `res_ready`'s fan-out (func and bist, slow), hold +2.5 ps, every mode and corner | `top-eco-11` |
-| top flat timing, routed both levels | 0 ps | setup -34.0 ps on 102 endpoints of `res_ready`'s fan-out (func and bist, slow; against the flat mean, which the engines' flops pull later), met between registers; hold met in every mode and corner (worst +3 ps); shift met | `top-eco-11` |
+| top routing | no overflow, no violations | 0 overflowed edges after each global route of the stage; 0 violations after the ECO's two reroutes; sign-off's router check finds 13 M4 spacing markers beside the trunk; LVS passes; DRC 1,583 M4.W.3 markers on the engine's via arrays over its register files (a 'tool:' row; `make engine-in-top` passes) | `top-route-13` |
+| top timing, sign-off, extracted | 0 | setup -4.0 ps on 5 link input registers (func and bist, slow); hold -17.2 ps on 119 endpoints at the slow corner, -10.6 ps typical, -10.8 ps fast, on the link's inputs and `res_ready`'s fan-out, every mode | `top-route-13` |
+| top flat timing, routed both levels | 0 ps | hold -16 ps on 101 endpoints (func and bist, slow), -19 ps on 161 (shift, slow), -4 ps on one at the fast corner; setup -2 ps on 3 endpoints (func and bist, slow); shift setup met | `top-route-13` |
 
 Open items are listed in `signoff/pending` with their figures and causes, and
 the run records in `runs/` say what was run and what was not.
@@ -127,6 +126,14 @@ module, Python 3 with NumPy and pytest, and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME` (its cell layouts, views and KLayout
 technology are read where they lie).
 
+Two of the command's checks cannot serve this design at the top, and each stays open
+as a 'tool:' row in `signoff/pending`, with the project's own check standing in:
+`ir` joins each engine's current at one node (`make ir-top` spreads it over the
+engine's supply pins), and `drc` does not draw the register files inside the engine as
+their pins, so the engine's via arrays over their supply bars read as M4.W.3 markers
+(`make engine-in-top` shows that the engine in the top's GDS is the signed-off engine
+GDS cell for cell; `make engine-in-top-selftest` fails it on eight bad inputs).
+
 ## Use
 
 The test command is `make -j4 ci` (called by `.ci/run`). It runs the model's
@@ -151,6 +158,8 @@ at both levels.
 | `make scan-view scan-flush handoff-tap` | scan hand-off view, flush of every chain on the netlist, TAP sequences |
 | `make power-estimate check-targets` | power at placement, and the targets that sign-off does not measure |
 | `make port-clock-top` | clock arrival and skew at the top's link port registers |
+| `make engine-in-top` | the engine inside the top's GDS against the engine's own GDS, cell for cell |
+| `make engine-in-top-selftest` | the same check against eight bad inputs |
 
 The mutation check's Yosys proof of the top took 32.8 GB in one CI run; run nothing
 large beside `make ci` on a 48 GB machine.
