@@ -244,3 +244,9 @@ sign-off folder of ``engine-route-12``):
   32%), channels 8.21 um, no pin off its edge; the engine's start utilization 52.3%
   against 54 +- 1% and the sum of drops 3.59% (0.28% + sign-off's 3.30%) against 2.4%.
 - ``make engine-in-top`` (PASS), above.
+- ``make scan-view scan-flush handoff-tap`` (PASS): scan view 64 chains of 950 to 951
+  flops, balance 0.11%, 67 lockup latches; flush of 79,993 bits in 2,200 shift cycles on
+  the netlists; the TAP sequences, and the memory BIST from the TAP (done after 7,162 core
+  cycles), passed on the RTL and the netlists.
+- ``make xcheck`` (PASS), on the RTL.
+- ``make ir-top`` was not run on this top.

@@ -52,12 +52,15 @@ over its register files, which the top's drc does not draw as pins when they sit
 a block). `make engine-in-top` stands in for the second: the engine inside the top's GDS
 is the signed-off engine GDS cell for cell, and passes. The project's flat timing misses
 hold by 16 ps (19 ps in shift) and setup by 2 ps, on the same ports, and `make
-flat-timing` fails.
+flat-timing` fails. `make port-clock-top` fails too: the link registers' skew is 28.1 ps
+against the project's 20 ps, and the spines of columns 0, 2 and 3 sit up to 63.4 ps from
+their engines' flops against 30 ps. Scan view, flush, the TAP sequences and the memory
+BIST from the TAP pass on this top's netlists.
 
 The scan chains do not meet the requirement of a lockup latch wherever a chain crosses
 clock branches: the engine's chains are reordered by clock arrival after the tree, and
 the top's segments are latched only where the clock root changes. `make scan-branches`
-counts 4,102 leaf-net changes without a latch in the engine's chains and 3,490 in the
+counts 4,102 leaf-net changes without a latch in the engine's chains and 3,496 in the
 top's segments of the routed top (`engine-route-12`, `top-route-13`), and fails.
 
 **RTL freeze** was declared at an earlier release and stands, with the one change above.
@@ -77,7 +80,7 @@ earlier top runs are of the RTL before the BIST start change.
 |---|---|---|---|
 | frame interval at the iteration cap | 448 cycles | 428 | `bench-top-1` |
 | result latency from the last snapshot beat | 512 cycles | 464 (470 by stage count) | `bench-top-1` |
-| memory BIST from the TAP | 50,000 cycles | 5,206 mid-traffic (RTL bench); 7,162 from the hand-off sequence on the final netlists | `bench-top-1`, `top-eco-11` |
+| memory BIST from the TAP | 50,000 cycles | 5,206 mid-traffic (RTL bench); 7,162 from the hand-off sequence on the final netlists | `bench-top-1`, `top-route-13` |
 | bench runs passing (crd_top, crd_engine) | all | 12 of 12 at both levels, the `bist` run with the BIST start sweep | `bench-top-2` |
 | mutants caught, all / control (crd_top) | 85% / 70% | 93.3% / 100% | `bench-top-2` |
 | mutants caught, all / control (crd_engine) | 85% / 70% | 93.3% / 90% | `bench-top-2` |
@@ -87,7 +90,7 @@ earlier top runs are of the RTL before the BIST start change.
 | top cells, own logic | about 15,000 (limit 30,000 x 1.5) | 22,939 after synthesis | `top-route-1` |
 | engine flops | 7,000 | 6,856 | `engine-place-2` |
 | top flops | 6,000 | 6,076 | `top-place-1` |
-| scan chains | 64, at most 1,000 flops, within 10% | 64 of 950 to 951 flops, 67 latches, each ending on a core flop; flush of 79,993 bits passed on the final netlists | `top-route-7`, `top-eco-11` |
+| scan chains | 64, at most 1,000 flops, within 10% | 64 of 950 to 951 flops, 67 latches, each ending on a core flop; flush of 79,993 bits passed on the final netlists | `top-route-7`, `top-route-13` |
 | engine routing | no overflow, no violations | 0 overflowed edges at global route; 0 violations after the ECO reroutes; sign-off routing, DRC and LVS pass | `engine-route-9`, `engine-eco-10` |
 | engine utilization outside the macros | 54% at start | 52.3% at the floorplan | `power-estimate-1` |
 | power at the workload, estimate at placement | (for the grid) | 463 mW at TT, 3.2 W/mm2 | `power-estimate-1` |
