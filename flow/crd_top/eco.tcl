@@ -29,11 +29,33 @@ write_db $build/eco_routed.odb
 read_extracted $build/eco_routed.odb
 report_repair "routed, extracted"
 
+# Hold cells from each corner's own timing, in sessions of their own (flow/crd_top/eco_hold.tcl).
+# A route there that loses pin access lists the net and fails, and the session runs again from
+# the same database with that net's wires destroyed.
+proc hold_cells {} {
+  global build
+  file copy -force $build/eco.odb $build/eco_rounds.odb
+  set access_file $build/eco_hold_access_nets.txt
+  file delete $access_file
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set before [llength [read_access_nets $access_file]]
+    if {![catch {exec env -u CORNERS openroad -no_init -exit flow/crd_top/eco_hold.tcl >& $build/eco_hold_$attempt.log}]} {
+      puts [exec grep {^eco_hold:} $build/eco_hold_$attempt.log]
+      return
+    }
+    if {[llength [read_access_nets $access_file]] <= $before} {
+      error "eco: the hold cell session failed (eco_hold_$attempt.log)"
+    }
+  }
+  error "eco: three hold cell sessions failed"
+}
+
 set clean [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && \
   [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
 if {$clean} {
   puts "eco: the routed top needs no repair"
   write_stage eco
+  hold_cells
   return
 }
 
@@ -129,3 +151,4 @@ if {!$clean} {
   read_extracted $build/eco.odb
   report_repair "round, rerouted, extracted"
 }
+hold_cells
