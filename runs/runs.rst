@@ -78,6 +78,7 @@ top-trial-12     clock tree   n/r        n/r       n/r       n/r      n/a   n/r 
 engine-route-12  routed ECO   +0.1       0.0       +5.8      n/a      0     n/r       ``engine-route-12.rst``
 top-route-12     global route 0          n/r       -120.3    n/r      n/a   n/r       ``top-route-12.rst``
 top-route-13     routed ECO   -4.0       -0.01     -17.2     0        0     n/r       ``top-route-13.rst``
+top-eco-14       routed ECO   -2.3       -0.004    +3.0      n/r      0     4,749     ``top-eco-14.rst``
 ================ ============ ========== ========= ========= ======== ===== ========= ==========================
 
 n/r: not recorded for that run. n/a: does not apply.
@@ -92,4 +93,6 @@ flow's estimate after setup repair at global route and hold the worst before the
 on placement parasitics, after which the stage stopped on GRT-0116. For ``top-route-13`` the
 timing is its sign-off run's (extracted, slow corner), the overflow that of the stage's last
 global route, and the DRC count the router's after the ECO; sign-off's ``drc`` is open on a
-'tool:' row.
+'tool:' row. For ``top-eco-14`` the timing is its sign-off run's (extracted, worst
+mode and corner), the DRC count the router's after the last hold cell round, and the area
+sign-off's cell area.

@@ -27,16 +27,16 @@ crd_top,bench_idle_load_cycles,180
 crd_top,bench_result_latency_cycles,464
 crd_top,bench_steady_end_ns,3518.5
 crd_top,bench_steady_start_ns,1102
-crd_top,cell_area_um2,4709.88
+crd_top,cell_area_um2,4749.23
 crd_top,core_area_um2,150085
 crd_top,die_area_um2,151877
 crd_top,excepted_endpoints,12594
 crd_top,exceptions,57
-crd_top,hold_slack_ns,-0.01715
+crd_top,hold_slack_ns,0.00295
 crd_top,max_delays_ns,0.941
 crd_top,period_ns,0.941
-crd_top,power_mw,399.383
-crd_top,setup_slack_ns,-0.004026
+crd_top,power_mw,399.45
+crd_top,setup_slack_ns,-0.002341
 crd_top,synth_cells,22966
 crd_top,timed_endpoints,37779
-crd_top,wire_length_um,585241
+crd_top,wire_length_um,586311

@@ -10,10 +10,10 @@ decisions return to the frame merger. It runs at 1.0625 GHz in ASAP7, with 80
 register-file macros, an AHB-Lite port for configuration and counters, and a
 TAP for memory BIST and scan setup.
 
-![crd_top routed: west hub, spine and two rows of four engines](doc/images/crd_top_route13.png)
+![crd_top routed: west hub, spine and two rows of four engines](doc/images/crd_top_eco14.png)
 
 The picture is the routed top with its fillers and the eight engine abstracts (run
-`top-route-13` in `runs/`), drawn by `scripts/layout_picture.py` from its DEF: the
+`top-eco-14` in `runs/`), drawn by `scripts/layout_picture.py` from its DEF: the
 50.76 um hub on the west, the spine and two rows of four engines.
 
 ## Status
@@ -37,31 +37,29 @@ This release rebuilt the engine from the committed flow in an empty build folder
 with the same figures (setup +0.127 ps, hold +3.9 ps, power 48.0 mW, static drop 0.282%).
 
 The top of the current RTL, whose link stops a cycle ahead of a BIST request
-(`bench-top-2`), is laid out in `top-route-13`: built from its placement with the
-engine of `engine-eco-10` inside, routed with 0 violations, through its ECO stage and
-GDS. Its `signoff run` passed 23 checks, among them `levels`, `crossings`, LVS,
-equivalence, gate-level runs, mutants, coverage, power (399.4 mW), `clocks` (clock pin
-slew and port register skew, now met) and `placement`. It is **SIGNOFF FAIL**: `clocks`
-fails only because its pending row was no longer needed and has been removed, and open
-on the pending list are `slack` (setup -4.0 ps on 5 link input registers, hold -17.2 ps
-on 119 endpoints of the link's inputs and of `res_ready`'s fan-out), `electrical` (two
-`ahb_hclk` cluster buffers' input slew up to 331.7 ps against 320 ps), `routing` (13 M4
-spacing markers beside the clock trunk), and two 'tool:' rows: `ir` (each engine's
-current joined at one node) and `drc` (1,583 M4.W.3 markers on the engine's via arrays
-over its register files, which the top's drc does not draw as pins when they sit inside
-a block). `make engine-in-top` stands in for the second: the engine inside the top's GDS
-is the signed-off engine GDS cell for cell, and passes. The project's flat timing misses
-hold by 16 ps (19 ps in shift) and setup by 2 ps, on the same ports, and `make
-flat-timing` fails. `make port-clock-top` fails too: the link registers' skew is 28.1 ps
-against the project's 20 ps, and the spines of columns 0, 2 and 3 sit up to 63.4 ps from
-their engines' flops against 30 ps. Scan view, flush, the TAP sequences and the memory
-BIST from the TAP pass on this top's netlists.
+(`bench-top-2`), is laid out in `top-route-13` (built from its placement with the
+engine of `engine-eco-10` inside, routed with 0 violations, through its ECO rounds and
+GDS) and taken through the ECO stage's hold cell rounds in `top-eco-14`. Those rounds
+time every mode and corner in sessions of their own, as sign-off does, and put 429
+delay cells in front of register inputs in three rounds (251, 12 and 20 inputs). Hold
+is now met in every mode and corner, in sign-off (+2.95 ps) and in flat timing. The top's `signoff run` is **SIGNOFF FAIL**: `electrical`
+(clock pin slew, now met) fails only because its pending row is no longer needed and has
+been removed, and open on the pending list are `slack` (setup -2.3 ps on 4 result
+registers behind `res_ready`'s enable mux, func and bist at the slow corner), `routing`
+(16 M4 spacing markers beside the clock trunk's wide wires, 13 on `top-route-13`), and two
+'tool:' rows: `ir` (each engine's current joined at one node) and `drc` (M4.W.3 markers on
+the engine's via arrays over its register files, which the top's drc does not draw as
+pins when they sit inside a block). `make engine-in-top` stands in for the second: the
+engine inside the top's GDS is the signed-off engine GDS cell for cell, and passes. The
+project's flat timing meets hold and misses setup by 2 ps on 3 endpoints, and `make
+flat-timing` fails. `make port-clock-top` fails too (link register skew and the spines'
+offsets from their engines).
 
 The scan chains do not meet the requirement of a lockup latch wherever a chain crosses
 clock branches: the engine's chains are reordered by clock arrival after the tree, and
 the top's segments are latched only where the clock root changes. `make scan-branches`
 counts 4,102 leaf-net changes without a latch in the engine's chains and 3,496 in the
-top's segments of the routed top (`engine-route-12`, `top-route-13`), and fails.
+top's segments of the routed top (`engine-route-12`, `top-eco-14`), and fails.
 
 **RTL freeze** was declared at an earlier release and stands, with the one change above.
 The die is 561.384 um wide and 270.54 um
@@ -87,20 +85,20 @@ earlier top runs are of the RTL before the BIST start change.
 | coverage of lines / branches (crd_top) | 90% / 90% | 99.2% / 98.9% | `bench-top-2` |
 | four-state check, control outputs after reset | none unknown | none unknown | `xcheck-1` |
 | engine cells | about 22,000 (limit 44,000 x 1.5) | 35,800 logic cells before the tree; 3,904 and 776 hold buffers after the tree and the global route | `engine-place-1`, `engine-route-4` |
-| top cells, own logic | about 15,000 (limit 30,000 x 1.5) | 22,939 after synthesis | `top-route-1` |
+| top cells, own logic | about 15,000 (limit 30,000 x 1.5) | 22,966 after synthesis | `top-route-13` |
 | engine flops | 7,000 | 6,856 | `engine-place-2` |
-| top flops | 6,000 | 6,076 | `top-place-1` |
+| top flops | 6,000 | 6,071 after synthesis | `top-route-13` |
 | scan chains | 64, at most 1,000 flops, within 10% | 64 of 950 to 951 flops, 67 latches, each ending on a core flop; flush of 79,993 bits passed on the final netlists | `top-route-7`, `top-route-13` |
 | engine routing | no overflow, no violations | 0 overflowed edges at global route; 0 violations after the ECO reroutes; sign-off routing, DRC and LVS pass | `engine-route-9`, `engine-eco-10` |
 | engine utilization outside the macros | 54% at start | 52.3% at the floorplan | `power-estimate-1` |
 | power at the workload, estimate at placement | (for the grid) | 463 mW at TT, 3.2 W/mm2 | `power-estimate-1` |
 | static IR, top share / engine share | 2.0% / 0.4% | register files at 2 mW: top 1.22% VDD and 0.66% VSS over the engines with their current spread (own check, on the top of `top-eco-8`; sign-off's check joins each engine at one node and read 5.85% with the engines at 85.1 mW); engine 0.873% VDD, 0.901% VSS on `engine-eco-7`, 0.282% VDD, 0.535% VSS on `engine-route-9` with the new grid, and 0.282% VDD, 0.226% VSS (sign-off's ir, passed) on `engine-eco-10` | `engine-ir-9`, `engine-route-9`, `engine-eco-10` |
-| lockup latch wherever a chain crosses clock branches | none missing | 4,102 leaf-net changes without a latch in the engine's chains, 3,496 in the top's segments (routed top) | `engine-route-12`, `top-route-13` |
-| top port register skew | 30 ps from the mean (sign-off's bar 47 ps) | core_clk 37.6 ps at the slow corner, 33.0 ps at the fast corner, 0 of 648 over (sign-off); the project's `port-clock-top` reads link register skew 28.1 ps against its 20 ps and spine columns up to 63.4 ps from their engines against 30 ps | `top-route-13` |
+| lockup latch wherever a chain crosses clock branches | none missing | 4,102 leaf-net changes without a latch in the engine's chains, 3,496 in the top's segments (routed top) | `engine-route-12`, `top-eco-14` |
+| top port register skew | 30 ps from the mean (sign-off's bar 47 ps) | core_clk 37.0 ps at the slow corner, 12.8 ps typical, 33.7 ps fast, 0 of 648 over (sign-off); the project's `port-clock-top` reads link register skew 27.9 ps against its 20 ps and spine columns up to 63.6 ps from their engines against 30 ps | `top-route-13`, `top-eco-14` |
 | engine timing, sign-off, extracted | 0 | setup +0.127 ps, hold +3.9 ps, every mode and corner; SIGNOFF PASS | `engine-eco-10` |
-| top routing | no overflow, no violations | 0 overflowed edges after each global route of the stage; 0 violations after the ECO's two reroutes; sign-off's router check finds 13 M4 spacing markers beside the trunk; LVS passes; DRC 1,583 M4.W.3 markers on the engine's via arrays over its register files (a 'tool:' row; `make engine-in-top` passes) | `top-route-13` |
-| top timing, sign-off, extracted | 0 | setup -4.0 ps on 5 link input registers (func and bist, slow); hold -17.2 ps on 119 endpoints at the slow corner, -10.6 ps typical, -10.8 ps fast, on the link's inputs and `res_ready`'s fan-out, every mode | `top-route-13` |
-| top flat timing, routed both levels | 0 ps | hold -16 ps on 101 endpoints (func and bist, slow), -19 ps on 161 (shift, slow), -4 ps on one at the fast corner; setup -2 ps on 3 endpoints (func and bist, slow); shift setup met | `top-route-13` |
+| top routing | no overflow, no violations | 0 overflowed edges after each global route of the stage; 0 violations after every ECO reroute; sign-off's router check finds 16 M4 spacing markers beside the trunk's wide wires (13 on `top-route-13`); LVS passes; DRC 1,583 M4.W.3 markers on the engine's via arrays over its register files (a 'tool:' row; `make engine-in-top` passes) | `top-route-13`, `top-eco-14` |
+| top timing, sign-off, extracted | 0 | hold +2.95 ps, every mode and corner; setup -2.3 ps on 4 result registers behind `res_ready`'s enable mux (func and bist, slow) | `top-eco-14` |
+| top flat timing, routed both levels | 0 ps | hold met in every mode and corner (+3 ps in shift, +4 ps fast, +5 ps slow); setup -2 ps on 3 endpoints (func and bist, slow); shift setup met | `top-eco-14` |
 
 Open items are listed in `signoff/pending` with their figures and causes, and
 the run records in `runs/` say what was run and what was not.
