@@ -179,8 +179,9 @@ sign-off folder of ``engine-route-12``):
   utilization 52.3% and the drop sum 3.59%, as before.
 - ``make engine-in-top`` (PASS): the engine in the top's GDS is the engine's own, 145
   cells, 35 layers and 703,537 shapes, placed eight times.
-- ``make scan-view`` (PASS): 64 chains of 950 to 951 flops, 67 lockup latches.
-- ``make scan-flush`` and ``make handoff-tap`` on this top's netlists had not finished when
-  this record was written; on ``top-route-13``'s netlists both passed.
+- ``make scan-view`` (PASS): 64 chains of 950 to 951 flops, balance 0.11%, 67 lockup latches.
+- ``make scan-flush`` (PASS): 64 chains, 79,993 bits in 2,200 shift cycles on the netlists.
+- ``make handoff-tap`` (PASS): the TAP sequences, and the memory BIST from the TAP (done
+  after 7,162 core cycles), on the RTL and the netlists.
 - ``make xcheck`` was not run again: the RTL is that of ``top-route-13``, where it passed.
 - ``make ir-top`` was not run on this top.

@@ -53,7 +53,8 @@ pins when they sit inside a block). `make engine-in-top` stands in for the secon
 engine inside the top's GDS is the signed-off engine GDS cell for cell, and passes. The
 project's flat timing meets hold and misses setup by 2 ps on 3 endpoints, and `make
 flat-timing` fails. `make port-clock-top` fails too (link register skew and the spines'
-offsets from their engines).
+offsets from their engines). Scan view, flush, the TAP sequences and the memory BIST from
+the TAP pass on this top's netlists.
 
 The scan chains do not meet the requirement of a lockup latch wherever a chain crosses
 clock branches: the engine's chains are reordered by clock arrival after the tree, and
@@ -78,7 +79,7 @@ earlier top runs are of the RTL before the BIST start change.
 |---|---|---|---|
 | frame interval at the iteration cap | 448 cycles | 428 | `bench-top-1` |
 | result latency from the last snapshot beat | 512 cycles | 464 (470 by stage count) | `bench-top-1` |
-| memory BIST from the TAP | 50,000 cycles | 5,206 mid-traffic (RTL bench); 7,162 from the hand-off sequence on the final netlists | `bench-top-1`, `top-route-13` |
+| memory BIST from the TAP | 50,000 cycles | 5,206 mid-traffic (RTL bench); 7,162 from the hand-off sequence on the final netlists | `bench-top-1`, `top-eco-14` |
 | bench runs passing (crd_top, crd_engine) | all | 12 of 12 at both levels, the `bist` run with the BIST start sweep | `bench-top-2` |
 | mutants caught, all / control (crd_top) | 85% / 70% | 93.3% / 100% | `bench-top-2` |
 | mutants caught, all / control (crd_engine) | 85% / 70% | 93.3% / 90% | `bench-top-2` |
@@ -88,7 +89,7 @@ earlier top runs are of the RTL before the BIST start change.
 | top cells, own logic | about 15,000 (limit 30,000 x 1.5) | 22,966 after synthesis | `top-route-13` |
 | engine flops | 7,000 | 6,856 | `engine-place-2` |
 | top flops | 6,000 | 6,071 after synthesis | `top-route-13` |
-| scan chains | 64, at most 1,000 flops, within 10% | 64 of 950 to 951 flops, 67 latches, each ending on a core flop; flush of 79,993 bits passed on the final netlists | `top-route-7`, `top-route-13` |
+| scan chains | 64, at most 1,000 flops, within 10% | 64 of 950 to 951 flops, 67 latches, each ending on a core flop; flush of 79,993 bits passed on the final netlists | `top-route-7`, `top-eco-14` |
 | engine routing | no overflow, no violations | 0 overflowed edges at global route; 0 violations after the ECO reroutes; sign-off routing, DRC and LVS pass | `engine-route-9`, `engine-eco-10` |
 | engine utilization outside the macros | 54% at start | 52.3% at the floorplan | `power-estimate-1` |
 | power at the workload, estimate at placement | (for the grid) | 463 mW at TT, 3.2 W/mm2 | `power-estimate-1` |
