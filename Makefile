@@ -101,7 +101,7 @@ build/%/eco.odb: build/%/routed.odb $(call stamp,flow/lib/eco.tcl flow/lib/eco.s
 build/crd_engine/eco.odb: $(call stamp,flow/crd_engine/eco.tcl flow/crd_engine/buffer_straps.tcl flow/crd_engine/eco_clock.tcl flow/crd_engine/clock_pins_typical.tcl flow/crd_engine/slew_swap.tcl flow/lib/clock_branches.tcl)
 build/crd_engine/clock.odb: $(call stamp,flow/lib/clock_branches.tcl)
 build/crd_top/eco.odb: $(call stamp,flow/crd_top/eco.tcl flow/crd_top/eco_balance.tcl flow/crd_top/balance_procs.tcl flow/crd_top/clock_leaves.tcl \
-	flow/crd_top/eco_hold.tcl flow/crd_top/hold_ends.tcl)
+	flow/crd_top/eco_hold.tcl flow/crd_top/hold_ends.tcl flow/crd_top/hold_sessions.tcl flow/crd_top/eco_finish.tcl flow/crd_top/trunk_narrow.tcl)
 
 build/%/final.odb build/%/final.def build/%/final.v: build/%/eco.odb $(call stamp,flow/lib/final.tcl)
 	$(call run_stage,$*,openroad -no_init -exit flow/lib/final.tcl,final)

@@ -186,7 +186,10 @@ for {set column 0} {$column < 4} {incr column} {
 # the default width the router moved them between M2, M4 and M6 from one route to the next,
 # and the engine columns with them by up to 100 ps (runs/top-route-8.rst). Wide wires on M4
 # to M7 keep each segment's resistance low on whichever of those layers it takes. The widths
-# are entries of the kit's width tables, and wires that wide need 0.072 um of spacing.
+# are entries of the kit's width tables, and wires that wide need 0.072 um of spacing. The
+# extraction rules, though, give a wide wire the resistance of a minimum-width one
+# (runs/top-eco-15.rst), and the router laid other wires closer to the wide M4 segments than
+# that spacing, so the ECO stage draws them at M4's own width (flow/crd_top/trunk_narrow.tcl).
 create_ndr -name clock_trunk -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 0.072}
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name

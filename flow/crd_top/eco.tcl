@@ -50,12 +50,24 @@ proc hold_cells {} {
   error "eco: three hold cell sessions failed"
 }
 
+# Threshold-voltage swaps for the setup misses that the hold cell rounds leave, and the trunk's M4
+# at the layer's width, in a session of its own (flow/crd_top/eco_finish.tcl). No wire moves.
+proc finish_cells {} {
+  global build
+  file copy -force $build/eco.odb $build/eco_held.odb
+  if {[catch {exec env -u CORNERS openroad -no_init -exit flow/crd_top/eco_finish.tcl >& $build/eco_finish.log}]} {
+    error "eco: the last swaps failed (eco_finish.log)"
+  }
+  puts [exec grep {^eco_finish:} $build/eco_finish.log]
+}
+
 set clean [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && \
   [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
 if {$clean} {
   puts "eco: the routed top needs no repair"
   write_stage eco
   hold_cells
+  finish_cells
   return
 }
 
@@ -152,3 +164,4 @@ if {!$clean} {
   report_repair "round, rerouted, extracted"
 }
 hold_cells
+finish_cells

@@ -18,6 +18,7 @@
 unset -nocomplain ::env(CORNERS)
 source flow/lib/setup.tcl
 source flow/lib/eco_repair.tcl
+source flow/crd_top/hold_sessions.tcl
 set access_file $build/eco_hold_access_nets.txt
 set access_nets [read_access_nets $access_file]
 set eco_neighbour_scan_inputs 1
@@ -37,44 +38,6 @@ set ladder {BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx2_ASAP7
   BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_corners {SS TT FF}
 set hold_modes {func shift bist}
-
-# One extraction and three timing sessions of the database as it stands
-proc time_corners {round} {
-  global build platform_dir hold_corners hold_modes ladder clock_slew_target
-  set stage eco_hold_$round
-  write_db $build/$stage.odb
-  set script [open $build/eco_hold_extract.tcl w]
-  puts $script "read_db $build/$stage.odb"
-  puts $script "define_process_corner -ext_model_index 0 X"
-  puts $script "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
-  puts $script "write_spef $build/$stage.spef"
-  close $script
-  exec openroad -no_init -exit $build/eco_hold_extract.tcl >& $build/${stage}_extract.log
-  set env_cells [list env HOLD_CELLS=$ladder CLOCK_SLEW_LIMIT=$clock_slew_target NUM_THREADS=4]
-  set found {}
-  foreach mode $hold_modes {
-    set commands {}
-    foreach corner $hold_corners {
-      file delete $build/hold_${mode}_$corner.txt
-      lappend commands "env -u CORNERS CORNER=$corner HOLD_STAGE=$stage HOLD_MODE=$mode openroad -no_init -exit flow/crd_top/hold_ends.tcl > $build/${stage}_${mode}_$corner.log 2>&1 &"
-    }
-    exec {*}$env_cells sh -c "[join $commands { }] wait"
-    foreach corner $hold_corners {
-      set file $build/hold_${mode}_$corner.txt
-      if {![file exists $file]} {
-        error "eco_hold: no timing from the $mode $corner session (${stage}_${mode}_$corner.log)"
-      }
-      set channel [open $file]
-      dict lappend found $corner {*}[split [string trim [read $channel]] \n]
-      close $channel
-    }
-  }
-  return $found
-}
-
-proc number {value} {
-  return [expr {[string is double -strict $value] ? $value : 1e6}]
-}
 
 # Delay cells by pin: {pin chain front} for every register input whose hold or setup slack is
 # under its target at some mode and corner, where a chain of ladder cells in front of it, or one
@@ -377,7 +340,7 @@ proc space_trunk_neighbours {} {
 }
 
 for {set round 1} {$round <= 4} {incr round} {
-  set timing [time_corners $round]
+  set timing [time_corners eco_hold $round]
   set choices [choose_cells $timing]
   set repeaters 0
   foreach line [dict get $timing SS] {
