@@ -79,6 +79,7 @@ engine-route-12  routed ECO   +0.1       0.0       +5.8      n/a      0     n/r 
 top-route-12     global route 0          n/r       -120.3    n/r      n/a   n/r       ``top-route-12.rst``
 top-route-13     routed ECO   -4.0       -0.01     -17.2     0        0     n/r       ``top-route-13.rst``
 top-eco-14       routed ECO   -2.3       -0.004    +3.0      n/r      0     4,749     ``top-eco-14.rst``
+top-eco-15       routed ECO   0          0.0       +3.5      n/r      0     4,749     ``top-eco-15.rst``
 ================ ============ ========== ========= ========= ======== ===== ========= ==========================
 
 n/r: not recorded for that run. n/a: does not apply.
@@ -95,4 +96,7 @@ timing is its sign-off run's (extracted, slow corner), the overflow that of the 
 global route, and the DRC count the router's after the ECO; sign-off's ``drc`` is open on a
 'tool:' row. For ``top-eco-14`` the timing is its sign-off run's (extracted, worst
 mode and corner), the DRC count the router's after the last hold cell round, and the area
+sign-off's cell area. For ``top-eco-15`` the timing is its sign-off run's (worst mode and
+corner; the setup figure is a lockup latch that borrows, and the worst register input reads
++1.25 ps in the stage's own timing), the DRC count sign-off's router check, and the area
 sign-off's cell area.

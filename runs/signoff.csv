@@ -32,11 +32,11 @@ crd_top,core_area_um2,150085
 crd_top,die_area_um2,151877
 crd_top,excepted_endpoints,12594
 crd_top,exceptions,57
-crd_top,hold_slack_ns,0.00295
+crd_top,hold_slack_ns,0.003526
 crd_top,max_delays_ns,0.941
 crd_top,period_ns,0.941
-crd_top,power_mw,399.45
-crd_top,setup_slack_ns,-0.002341
+crd_top,power_mw,399.452
+crd_top,setup_slack_ns,0
 crd_top,synth_cells,22966
 crd_top,timed_endpoints,37779
 crd_top,wire_length_um,586311

@@ -10,10 +10,10 @@ decisions return to the frame merger. It runs at 1.0625 GHz in ASAP7, with 80
 register-file macros, an AHB-Lite port for configuration and counters, and a
 TAP for memory BIST and scan setup.
 
-![crd_top routed: west hub, spine and two rows of four engines](doc/images/crd_top_eco14.png)
+![crd_top routed: west hub, spine and two rows of four engines](doc/images/crd_top_eco15.png)
 
 The picture is the routed top with its fillers and the eight engine abstracts (run
-`top-eco-14` in `runs/`), drawn by `scripts/layout_picture.py` from its DEF: the
+`top-eco-15` in `runs/`), drawn by `scripts/layout_picture.py` from its DEF: the
 50.76 um hub on the west, the spine and two rows of four engines.
 
 ## Status
@@ -39,28 +39,29 @@ with the same figures (setup +0.127 ps, hold +3.9 ps, power 48.0 mW, static drop
 The top of the current RTL, whose link stops a cycle ahead of a BIST request
 (`bench-top-2`), is laid out in `top-route-13` (built from its placement with the
 engine of `engine-eco-10` inside, routed with 0 violations, through its ECO rounds and
-GDS) and taken through the ECO stage's hold cell rounds in `top-eco-14`. Those rounds
-time every mode and corner in sessions of their own, as sign-off does, and put 429
-delay cells in front of register inputs in three rounds (251, 12 and 20 inputs). Hold
-is now met in every mode and corner, in sign-off (+2.95 ps) and in flat timing. The top's `signoff run` is **SIGNOFF FAIL**: `electrical`
-(clock pin slew, now met) fails only because its pending row is no longer needed and has
-been removed, and open on the pending list are `slack` (setup -2.3 ps on 4 result
-registers behind `res_ready`'s enable mux, func and bist at the slow corner), `routing`
-(16 M4 spacing markers beside the clock trunk's wide wires, 13 on `top-route-13`), and two
-'tool:' rows: `ir` (each engine's current joined at one node) and `drc` (M4.W.3 markers on
-the engine's via arrays over its register files, which the top's drc does not draw as
+GDS), taken through the ECO stage's hold cell rounds in `top-eco-14`, and through the
+stage's last step in `top-eco-15`: threshold-voltage swaps of 12 cells on 6 result
+registers, which keep every cell's size and every wire, and the clock trunk's M4 segments
+drawn at M4's own width, whose wide rule had let the router lay other wires too close and
+bought no resistance in the extraction. The top's `signoff run` on `top-eco-15` is
+**SIGNOFF OPEN crd_top**, with 27 checks passed: timing is met in every mode and corner
+(hold +3.5 ps, the worst register setup +1.25 ps in the stage's own sign-off-style timing;
+sign-off's setup figure of 0 is a lockup latch that borrows), the router check finds no
+marker, and what stays open are two
+'tool:' rows: `ir` (each engine's current joined at one node) and `drc` (M4.W.3 markers
+on the engine's via arrays over its register files, which the top's drc does not draw as
 pins when they sit inside a block). `make engine-in-top` stands in for the second: the
-engine inside the top's GDS is the signed-off engine GDS cell for cell, and passes. The
-project's flat timing meets hold and misses setup by 2 ps on 3 endpoints, and `make
-flat-timing` fails. `make port-clock-top` fails too (link register skew and the spines'
-offsets from their engines). Scan view, flush, the TAP sequences and the memory BIST from
-the TAP pass on this top's netlists.
+engine inside the top's GDS is the signed-off engine GDS cell for cell, and passes.
+The project's flat timing meets setup and hold in every mode at both corners, and `make
+flat-timing` passes. `make port-clock-top` fails (link register skew and the spines'
+offsets from their engines), as does `make scan-branches` (below). Scan view, flush, the
+TAP sequences and the memory BIST from the TAP pass on this top's netlists.
 
 The scan chains do not meet the requirement of a lockup latch wherever a chain crosses
 clock branches: the engine's chains are reordered by clock arrival after the tree, and
 the top's segments are latched only where the clock root changes. `make scan-branches`
 counts 4,102 leaf-net changes without a latch in the engine's chains and 3,496 in the
-top's segments of the routed top (`engine-route-12`, `top-eco-14`), and fails.
+top's segments of the routed top (`engine-route-12`, `top-eco-15`), and fails.
 
 **RTL freeze** was declared at an earlier release and stands, with the one change above.
 The die is 561.384 um wide and 270.54 um
@@ -79,7 +80,7 @@ earlier top runs are of the RTL before the BIST start change.
 |---|---|---|---|
 | frame interval at the iteration cap | 448 cycles | 428 | `bench-top-1` |
 | result latency from the last snapshot beat | 512 cycles | 464 (470 by stage count) | `bench-top-1` |
-| memory BIST from the TAP | 50,000 cycles | 5,206 mid-traffic (RTL bench); 7,162 from the hand-off sequence on the final netlists | `bench-top-1`, `top-eco-14` |
+| memory BIST from the TAP | 50,000 cycles | 5,206 mid-traffic (RTL bench); 7,162 from the hand-off sequence on the final netlists | `bench-top-1`, `top-eco-15` |
 | bench runs passing (crd_top, crd_engine) | all | 12 of 12 at both levels, the `bist` run with the BIST start sweep | `bench-top-2` |
 | mutants caught, all / control (crd_top) | 85% / 70% | 93.3% / 100% | `bench-top-2` |
 | mutants caught, all / control (crd_engine) | 85% / 70% | 93.3% / 90% | `bench-top-2` |
@@ -89,17 +90,17 @@ earlier top runs are of the RTL before the BIST start change.
 | top cells, own logic | about 15,000 (limit 30,000 x 1.5) | 22,966 after synthesis | `top-route-13` |
 | engine flops | 7,000 | 6,856 | `engine-place-2` |
 | top flops | 6,000 | 6,071 after synthesis | `top-route-13` |
-| scan chains | 64, at most 1,000 flops, within 10% | 64 of 950 to 951 flops, 67 latches, each ending on a core flop; flush of 79,993 bits passed on the final netlists | `top-route-7`, `top-eco-14` |
+| scan chains | 64, at most 1,000 flops, within 10% | 64 of 950 to 951 flops, 67 latches, each ending on a core flop; flush of 79,993 bits passed on the final netlists | `top-route-7`, `top-eco-15` |
 | engine routing | no overflow, no violations | 0 overflowed edges at global route; 0 violations after the ECO reroutes; sign-off routing, DRC and LVS pass | `engine-route-9`, `engine-eco-10` |
 | engine utilization outside the macros | 54% at start | 52.3% at the floorplan | `power-estimate-1` |
 | power at the workload, estimate at placement | (for the grid) | 463 mW at TT, 3.2 W/mm2 | `power-estimate-1` |
 | static IR, top share / engine share | 2.0% / 0.4% | register files at 2 mW: top 1.22% VDD and 0.66% VSS over the engines with their current spread (own check, on the top of `top-eco-8`; sign-off's check joins each engine at one node and read 5.85% with the engines at 85.1 mW); engine 0.873% VDD, 0.901% VSS on `engine-eco-7`, 0.282% VDD, 0.535% VSS on `engine-route-9` with the new grid, and 0.282% VDD, 0.226% VSS (sign-off's ir, passed) on `engine-eco-10` | `engine-ir-9`, `engine-route-9`, `engine-eco-10` |
-| lockup latch wherever a chain crosses clock branches | none missing | 4,102 leaf-net changes without a latch in the engine's chains, 3,496 in the top's segments (routed top) | `engine-route-12`, `top-eco-14` |
-| top port register skew | 30 ps from the mean (sign-off's bar 47 ps) | core_clk 37.0 ps at the slow corner, 12.8 ps typical, 33.7 ps fast, 0 of 648 over (sign-off); the project's `port-clock-top` reads link register skew 27.9 ps against its 20 ps and spine columns up to 63.6 ps from their engines against 30 ps | `top-route-13`, `top-eco-14` |
+| lockup latch wherever a chain crosses clock branches | none missing | 4,102 leaf-net changes without a latch in the engine's chains, 3,496 in the top's segments (routed top) | `engine-route-12`, `top-eco-15` |
+| top port register skew | 30 ps from the mean (sign-off's bar 47 ps) | core_clk 38.2 ps at the slow corner, 12.7 ps typical, 32.7 ps fast, 0 of 648 over (sign-off); the project's `port-clock-top` reads link register skew 27.9 ps against its 20 ps and spine columns up to 63.6 ps from their engines against 30 ps | `top-eco-15` |
 | engine timing, sign-off, extracted | 0 | setup +0.127 ps, hold +3.9 ps, every mode and corner; SIGNOFF PASS | `engine-eco-10` |
-| top routing | no overflow, no violations | 0 overflowed edges after each global route of the stage; 0 violations after every ECO reroute; sign-off's router check finds 16 M4 spacing markers beside the trunk's wide wires (13 on `top-route-13`); LVS passes; DRC 1,583 M4.W.3 markers on the engine's via arrays over its register files (a 'tool:' row; `make engine-in-top` passes) | `top-route-13`, `top-eco-14` |
-| top timing, sign-off, extracted | 0 | hold +2.95 ps, every mode and corner; setup -2.3 ps on 4 result registers behind `res_ready`'s enable mux (func and bist, slow) | `top-eco-14` |
-| top flat timing, routed both levels | 0 ps | hold met in every mode and corner (+3 ps in shift, +4 ps fast, +5 ps slow); setup -2 ps on 3 endpoints (func and bist, slow); shift setup met | `top-eco-14` |
+| top routing | no overflow, no violations | 0 overflowed edges after each global route of the stage; 0 violations after every ECO reroute; sign-off's router check passes with no marker, the trunk's M4 drawn at M4's width; LVS passes; DRC 1,583 M4.W.3 markers on the engine's via arrays over its register files (a 'tool:' row; `make engine-in-top` passes) | `top-route-13`, `top-eco-15` |
+| top timing, sign-off, extracted | 0 | met in every mode and corner: hold +3.5 ps (+4.9 ps slow, +5.8 ps typical and +5.1 ps fast in func and bist; +3.5 ps fast in shift); setup 0 at lockup latches that borrow, the worst register input +1.25 ps at the slow corner in the stage's own sign-off-style timing | `top-eco-15` |
+| top flat timing, routed both levels | 0 ps | met in every mode at both corners: hold +3 ps slow and +4 ps fast in func and bist, +4 ps and +8 ps in shift; setup 0 at the borrowing lockup latches, +731 ps in shift; `make flat-timing` passes | `top-eco-15` |
 
 Open items are listed in `signoff/pending` with their figures and causes, and
 the run records in `runs/` say what was run and what was not.
